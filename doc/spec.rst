@@ -1,0 +1,618 @@
+Hit-map compressor specification
+================================
+
+The hit-map compressor (``hmc``) sits between the pixel matrix and four
+25.6 Gb/s serializer lanes of a pixel detector readout chip. It takes one
+8x8-pixel core per core-clock cycle, codes each non-empty quarter of the core
+into a variable-length record, packs the records of each event into 64-bit
+frames, holds the frames in SRAM, and sends whole events in tag order over four
+64-bit output lanes. It is implemented on ASAP7 as one flat level named
+``hmc``, with four encoder lanes (``LANES`` = 4) and 20 SRAM macros.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 1.11 GHz
+     - 900.9 ps
+     - intake, encoders, packers, event buffers, stream builder, FIFO write sides, core-side counters
+   * - ``word_clk``
+     - 400 MHz
+     - 2.5 ns
+     - FIFO read sides, output registers, frame counters
+   * - ``hclk``
+     - 250 MHz
+     - 4.0 ns
+     - AHB-Lite slave and ``CTRL``
+
+The three clocks are asynchronous to each other. Each domain has an active-low
+reset port.
+
+* ``core_rst_n`` and ``word_rst_n`` are asserted asynchronously and released
+  through a two-flop reset synchronizer (``hmc_reset_sync``) in every domain
+  that must see them. The synchronizer outputs are the only asynchronous
+  resets. All other registers use them as synchronous resets, because no ASAP7
+  scan flop has an asynchronous reset.
+* ``hresetn`` is synchronous to ``hclk``, as AMBA defines it, and resets the
+  ``hclk`` domain directly.
+* Under ``test_mode`` each reset synchronizer passes its port straight through,
+  so that the tester controls the reset.
+
+Modes
+-----
+
+In ``func`` all clocks run at speed and ``scan_en`` and ``test_mode`` are 0. In
+``shift`` all three clocks run at 100 MHz and both are 1. Capture uses the
+functional clocks and is covered by ``func`` timing. Full scan has 16 chains:
+14 on ``core_clk`` and one each on ``word_clk`` and ``hclk``. The reset
+synchronizer flops are the only non-scan flops. Clock gates are ICG cells with
+``SE`` on ``scan_en``. ``test_mode`` also holds every SRAM chip enable low, so
+that shifting writes nothing.
+
+Ports
+-----
+
+The port list is given in the interface document. The matrix bus is
+registered at the port. Where the block sends data (output lanes, AHB read
+data), the partner's acceptance acts in the cycle it arrives. Outputs come from
+registers through one buffer.
+
+Data formats
+------------
+
+Quarter core
+~~~~~~~~~~~~
+
+Pixel p of a core (0 to 63) lies in row p div 8 and column p mod 8. Its hit bit
+is ``mx_hitmap[p]`` and its 4-bit ToT is ``mx_tot[4p+3:4p]``. Quarter q (0 to
+3) holds rows 2q and 2q+1, so quarter pixel i (0 to 15) is core pixel 16q+i
+and the quarter hit map is ``mx_hitmap[16q+15:16q]``. A quarter is empty when
+its hit map is zero. Empty quarters produce nothing.
+
+Record
+~~~~~~
+
+A record codes one non-empty quarter. Its bits, in the order they are sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - Address
+     - 14
+     - ``mx_addr``, MSB first
+   * - Quarter
+     - 2
+     - q, MSB first
+   * - Tree
+     - 4 to 30
+     - hit-map tree, described below
+   * - ToT
+     - 4 per hit
+     - ToT of each hit pixel, in increasing i, each MSB first
+
+The tree splits the 16 pixels into two rows (i 0 to 7, 8 to 15), each row into
+two halves of four, each half into two pairs and each pair into two pixels.
+The left child is the one with the lower indices. Every node whose pixels
+contain a hit is coded, depth first and left child first, by which of its two
+children contain a hit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left child hit
+     - Right child hit
+     - Code
+   * - yes
+     - no
+     - ``10``
+   * - yes
+     - yes
+     - ``11``
+   * - no
+     - yes
+     - ``0``
+
+The children of a pair are pixels and are not coded further. A record is 24
+to 110 bits long: one hit in pixel 15 gives the shortest tree (``0000``), and
+16 hits give 15 nodes of ``11`` and 64 ToT bits.
+
+Worked example. Address ``0x0A5C``, quarter 1, hits at i = 0 (ToT 5) and
+i = 9 (ToT 12):
+
+* root: both rows hit, ``11``
+* row 0 (i 0 to 7): left half only, ``10``; half 0 to 3: left pair only,
+  ``10``; pair 0 to 1: left pixel only, ``10``
+* row 1 (i 8 to 15): left half only, ``10``; half 8 to 11: left pair only,
+  ``10``; pair 8 to 9: right pixel only, ``0``
+* tree ``11 10 10 10 10 10 0``, 13 bits
+* record ``00101001011100 01 1110101010100 0101 1100``, 37 bits
+
+Encoder output
+~~~~~~~~~~~~~~
+
+Each encoder gives a record left-aligned in a 110-bit field (first bit at bit
+109, unused bits 0) with its length in 7 bits.
+
+Part and frame
+~~~~~~~~~~~~~~
+
+A part is one lane's share of one event: the 8-bit event tag, the lane's
+records of that event back to back, and padding with ones up to the end of the
+last frame. Every lane sends a part for every event, so a lane that got no
+quarter of the event sends a part of the tag alone, which is one frame.
+
+A frame is 64 bits. Bit 63 is the new-stream bit, set on the first frame of
+each part and clear on the others. Bits 62 to 0 are the payload, filled MSB
+first, so that the tag of a part occupies bits 62 to 55 of its first frame.
+Records cross frame boundaries freely. The padding after the last record is 0
+to 62 ones. A record that fits in 62 bits is never all ones (only a
+110-bit record of 16 hits with all ToT 15 is), so a decoder that finds only
+ones after a record boundary in the last frame of a part has found the
+padding.
+
+Part cap
+~~~~~~~~
+
+A part holds at most 960 frames. The packer counts the frames of the current
+part, the one being filled included, and keeps a flag that is registered from
+that count: the flag is set in the cycle after the count reaches 957. While
+the flag is set, every further record of the event on that lane is dropped and
+counted, and the lane's sticky cap flag is set. A record adds at most two
+frames, so the count is at most 958 when the flag is computed, at most 960
+after the last record taken, and the padding adds no frame. The tag and every
+record up to the drop point are kept, so the part stays decodable.
+
+Event and stream
+~~~~~~~~~~~~~~~~
+
+An event on the output is the lane 0, 1, 2 and 3 parts of one event, in that
+order, as one stream of frames. Events leave in the order in which they
+arrived, which is tag order when the matrix keeps to its sequence. Stream
+frame n (counted from 0 after a core or word reset) goes to output lane
+n mod 4, so that a receiver reassembles the stream by taking one frame from
+each lane in turn, starting at lane 0.
+
+Event with two cores, tag ``0x37``. Core 0 has one hit at pixel 15 (quarter 0,
+i 15); core 1 has one hit at pixel 16 (quarter 1, i 0); both have address 0
+and ToT 0. With the lane pointer at 0, the first record goes to lane 0 and the
+second to lane 1, and lanes 2 and 3 send tag-only parts. Lane 0's frame is
+``1``, tag ``00110111``, record ``00000000000000 00 0000 0000`` (24 bits) and
+31 ones of padding, which is ``0x9B8000007FFFFFFF``. The four frames leave as
+stream frames 0 to 3, one on each output lane.
+
+Throughput
+----------
+
+The intake accepts one core per cycle whenever ``mx_ready`` is high. It lowers
+``mx_ready`` only when a lane's buffer or index is near full, when
+``CTRL.enable`` is 0, or during a core reset. Output throughput is 256 bits per
+word-clock cycle (1.44 frames per core cycle). The builder reads up to four
+frames of the stream per core cycle. A read does not cross an event boundary
+and every event has at least four frames, so a read carries at least 2.5
+frames on average over any event (five-frame events are the worst case), 1.7
+times the drain.
+
+The bench measures both rates:
+
+* ``FIGURE intake_cores_per_cycle``: cores accepted per core cycle, from the
+  first core offered until ``mx_ready`` first falls. Goal at least 1.0.
+* ``FIGURE drain_bits_per_word_cycle``: bits delivered per word cycle, from the
+  first word cycle in which all four lanes are valid to the last such cycle,
+  with the receivers always ready. Goal at least 256.
+
+Resets of one domain alone
+--------------------------
+
+``core_rst_n``
+   The core domain restarts empty and every buffered event is lost. The FIFO
+   read sides are emptied through the core reset synchronized into
+   ``word_clk``, so ``ol_valid`` falls. ``mx_ready`` is low during the reset and
+   rises in the second core cycle after the synchronizer releases. After the
+   reset the intake accepts and discards cores until one arrives with
+   ``mx_first`` set, so the rest of an event cut by the reset is discarded and
+   never reaches the output. Counters of the core domain read zero.
+
+``word_rst_n``
+   The output registers are cleared and ``ol_valid`` is low. The FIFO read
+   pointers are not reset, so that they count the frames actually delivered.
+   The core domain sees the reset through its own synchronizer. It stops
+   issuing reads, waits for the read pipeline to drain and the read pointers to
+   settle, and then discards every event with a frame that was issued but not
+   delivered. It counts these events in ``DISCARDED``, frees their parts, moves
+   each FIFO write pointer back to its read pointer, which empties the FIFOs,
+   and toggles a flush flag towards ``word_clk``. The read side, once out of
+   reset, waits for the toggle before it reads the FIFOs. Output resumes with
+   the next whole event, from its lane 0 part, on output lane 0 (stream frame
+   0). The core domain holds new reads until its synchronized copy of the reset
+   has ended. Events delivered whole before the reset are not counted, so the
+   counter equals the number of events that were accepted and are missing from
+   the output.
+
+``hresetn``
+   ``CTRL`` and the AHB-Lite slave return to their reset values and the data
+   path runs on. An AHB transfer in the first cycle after ``hresetn`` rises is
+   taken normally.
+
+A read of a core-domain or word-domain register while that domain is in reset
+returns the reset value (0) without wait states, and a read already waiting on
+a domain that enters reset completes at once with that value. The same holds
+for a clearing write. The hclk domain learns of the other resets through
+synchronizers, so "in reset" means from two ``hclk`` cycles after the reset
+port falls until two ``hclk`` cycles after it rises.
+
+Microarchitecture
+-----------------
+
+One module per file. The top ``hmc`` holds one ``hmc_intake``, four each of
+``hmc_encoder``, ``hmc_packer`` and ``hmc_event_buffer``, one
+``hmc_stream_builder``, four ``hmc_async_fifo`` and one ``hmc_regs``. The
+wrappers ``hmc_sram_256x64``, ``hmc_sram_64x28``, ``hmc_clock_gate``,
+``hmc_sync`` and ``hmc_reset_sync`` hold the macros, ICG cells and
+synchronizer flops. Every unit in ``core_clk`` uses the synchronized core reset
+``core_rst_n_sync`` (active low, synchronous use).
+
+Intake
+~~~~~~
+
+The port register stage captures ``mx_valid & mx_ready``, ``mx_hitmap``,
+``mx_tot``, ``mx_addr``, ``mx_tag``, ``mx_first`` and ``mx_last`` every cycle.
+``mx_ready`` is a register. No stage after the port registers can stall (the
+encoders and packers take one quarter per lane per cycle, and the thresholds
+below reserve room for every core in flight), so the intake needs no skid
+buffer.
+
+``mx_ready`` is registered as high when all of the following hold in the
+cycle before:
+
+* the core reset is released,
+* ``CTRL.enable``, synchronized into ``core_clk``, is 1,
+* every lane has at least 64 free frames,
+* fewer than 56 events are outstanding (accepted with ``mx_last`` and not yet
+  freed by the builder),
+* every lane's index write buffer has at least four free entries.
+
+Dispatch stage. A registered core is dropped if the intake is discarding after
+a core reset: the intake discards from reset until a core with ``mx_first``
+set, which is taken. Otherwise the non-empty quarters go, in quarter order, to
+lanes ``(pointer + k) mod 4``, where k counts the non-empty quarters before
+them, and the lane pointer then advances by their number. The event tag is
+taken from the first core of the event (the first core after reset or after a
+core with ``mx_last``) and sent with every quarter and end token of the event.
+A core with ``mx_last`` sends an end token with the tag to all four lanes in
+its dispatch cycle, whether it has hits or not.
+
+A tag check runs at the first core of every event except the first after a
+reset: a tag other than the last event's tag plus one (modulo 256) counts in
+``TAG_ERRORS``. The event is still sent in arrival order under its own tag.
+``mx_first`` is read only to end the discard after a reset. Inside an event it
+is ignored.
+
+Intake to encoder, per lane, one cycle after the port register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``quarter_valid``
+     - 1
+     - a quarter for this lane
+   * - ``quarter_addr``
+     - 14
+     - core address
+   * - ``quarter_index``
+     - 2
+     - q
+   * - ``quarter_hits``
+     - 16
+     - quarter hit map
+   * - ``quarter_tot``
+     - 64
+     - ToT of quarter pixels 0 to 15, pixel i at bits 4i+3 to 4i
+   * - ``event_tag``
+     - 8
+     - tag of the event
+   * - ``event_end``
+     - 1
+     - end token, after the quarter if both are set
+
+Encoder
+~~~~~~~
+
+Three pipeline stages, one quarter per cycle, no stall. The record and its
+length appear three cycles after the quarter, with the tag and end token
+delayed to match.
+
+Packer
+~~~~~~
+
+Stage 1 builds the chunk of the cycle: the tag if the lane's part has not
+started and either a record or an end token arrives, followed by the record if
+there is one and it is not dropped. The chunk is up to 118 bits, left-aligned,
+with its length. Stage 2 is the pointer loop: the 6-bit pointer (bits already
+in the current frame's payload) moves to (pointer + length) mod 63, and
+(pointer + length) div 63 frames are completed. At an end token a pointer
+other than 0 completes one more, padded, frame and the pointer returns to 0. A
+cycle completes at most three frames. Stage 2 also counts the frames of the
+part, keeps the near-limit flag of the part cap and advances the lane's
+allocation pointer by the frames completed. Stage 3 shifts the chunk by the
+registered pointer into a 189-bit window (three payloads) that already holds
+the partial frame, emits the completed frames with their new-stream bits and
+fills the rest of a padded frame with ones.
+
+Packer to event buffer, per lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``frame_count``
+     - 2
+     - frames written this cycle, 0 to 3
+   * - ``frame_data``
+     - 3 x 64
+     - frames in order, frame 0 first
+   * - ``frame_addr``
+     - 10
+     - address of frame 0; the others follow at +1 and +2 modulo 1,024
+   * - ``part_valid``
+     - 1
+     - a part ends with the last frame of this cycle
+   * - ``part_tag``, ``part_start``, ``part_frames``
+     - 8, 10, 10
+     - the part's index entry
+   * - ``alloc_pointer``
+     - 11
+     - frames allocated since reset, modulo 2,048
+   * - ``record_dropped``
+     - 1
+     - a record was dropped by the part cap
+
+Event buffer
+~~~~~~~~~~~~
+
+Each lane has four ``fakeram_256x64`` banks. Frame address f lies in bank
+f mod 4 at row f div 4, so the buffer is a circular store of 1,024 frames.
+Frames wait in a write queue of two entries per bank (eight in all). Each bank,
+in each cycle, does one of:
+
+1. a write from its queue, if the queue holds two frames;
+2. otherwise the builder's read, if it asks for one;
+3. otherwise a write from its queue, if the queue holds a frame.
+
+A bank receives at most one new frame per cycle (three consecutive frames lie
+in three banks), so a queue never overflows. The builder does not issue a read
+that needs a bank whose queue holds two frames at the start of the cycle.
+
+The index is one ``fakeram7_64x28`` per lane, a circular queue of 64 entries
+(bits 27 to 20 tag, 19 to 10 start address, 9 to 0 frame count). A part's
+entry first enters an eight-entry index write buffer. The entry is ready only
+when every frame of its part has been written into its bank, which is known
+when no bank queue holds a frame of that part, so the builder can never read a
+frame that is still queued. Ready entries leave the write buffer in order:
+
+* directly into the builder's prefetch queue, without using the macro, when the
+  macro holds no entry, no macro read is in flight and the prefetch queue has
+  room;
+* otherwise into the macro, with priority over reads.
+
+The macro is read into the prefetch queue when no write is ready and the
+prefetch queue, counting reads in flight, has room. The prefetch queue holds 24
+entries per lane, which covers the builder while writes keep the port busy
+(one-core events at one per cycle fill the outstanding-event limit of 56 in
+about 50 cycles, in which the builder takes at most 18 events).
+
+The read data path is in the event buffer too. A read request names, per
+bank, the row and the stripe slot (output lane) that the frame goes to. The
+bank's data, two cycles after the request, is gated into its slot of a 256-bit
+lane slot register. The builder ORs the four lanes' slot registers.
+
+Builder and event buffer, per lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``read_enable[3:0]``, ``read_row[3:0][7:0]``, ``read_slot[3:0][1:0]``
+     - to buffer
+     - per bank: read, row and stripe slot
+   * - ``bank_full[3:0]``
+     - to builder
+     - the bank's queue holds two frames (registered)
+   * - ``slot_valid[3:0]``, ``slot_data[255:0]``
+     - to builder
+     - lane slot register, three cycles after the request
+   * - ``entry_valid``, ``entry_start``, ``entry_frames``
+     - to builder
+     - head of the prefetch queue
+   * - ``entry_pop``
+     - to buffer
+     - take the head
+   * - ``release_valid``, ``release_frames``
+     - to buffer
+     - free the frames of a part that has been read
+   * - ``fill``
+     - to intake
+     - frames in use, allocation pointer less free pointer, 0 to 1,024
+   * - ``write_buffer_free``
+     - to intake
+     - free entries of the index write buffer
+
+Stream builder
+~~~~~~~~~~~~~~
+
+The builder holds the current event (start and frame count of the four parts),
+its position (lane and frames left in that lane's part) and the stripe pointer
+(output lane of the next stream frame). The next event is the four prefetch
+queue heads; when all four are valid and the current event issues its last
+read, the builder pops them in the same cycle, so events follow each other
+without a gap.
+
+A read is issued when the current event is valid, every output lane has a
+credit, and no bank the read needs is full. It takes the next frames of the
+event's stream, up to four, from the current part and the following parts of
+the event. Frame j of the read goes to output lane (stripe + j) mod 4, and the
+stripe pointer advances by the number of frames read. A credit is a free FIFO
+entry that no frame in flight has claimed: ``credit = free entries - frames in
+flight``, with the free entries taken from the write side's view.
+
+Read pipeline, from the request (cycle 0, the builder's registered bank
+inputs) to the FIFO write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 1
+     - bank input registers hold address and enable
+   * - 2
+     - bank captures the address
+   * - 3
+     - lane slot register captures the gated bank data
+   * - 4
+     - FIFO entry written from the OR of the four lanes' slot registers
+
+The path is four core cycles, within the five cycles that the credit covers.
+Once the last frames of an event are in the lane slot registers (edge 3), the
+builder releases the four parts' frames and signals the intake that one event
+is freed.
+
+Word reset in the core domain. The builder keeps a queue of the last 16 events
+that have finished issuing, each with the four FIFO write pointers after its
+last frame. An event is delivered on output lane i when ``(read_i - end_i)
+mod 16 < 8``, with 4-bit pointers, and the head entry leaves the queue once it
+is delivered on all four lanes. When the synchronized word reset is seen, the
+builder stops issuing, waits eight cycles for the read pipeline to drain and
+the read pointers to settle, counts the queued undelivered events and the
+current event if it has issued a frame, frees the current event, moves each
+write pointer back to its read pointer, clears the queue, sets the stripe
+pointer to 0, toggles the flush flag, and resumes once the synchronized reset
+has ended.
+
+Output FIFO
+~~~~~~~~~~~
+
+Eight 64-bit entries per output lane in flops written on ``core_clk``, with
+4-bit Gray pointers through two-flop synchronizers. The read side holds the
+head frame in the output register that drives ``ol_data``: ``ol_valid`` is
+high while the register holds a frame, and a transfer (``ol_valid`` and
+``ol_ready`` high at a ``word_clk`` edge) advances the read pointer and loads
+the next frame in the same edge. The read pointer counts delivered frames.
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite slave is described in the interface document. Counters of the
+core and word domains live in their domains and are read or cleared through a
+four-phase request and acknowledge handshake from ``hclk``, with wait states.
+``CTRL.enable`` reaches the intake through a two-flop synchronizer.
+
+Sizes and margins
+-----------------
+
+Free-frame threshold. From a threshold decision to the allocation of the last
+frame of a core accepted under it are 10 core cycles: the registered fill, the
+``mx_ready`` register, the port register, the dispatch stage, three encoder
+stages and two packer stages. A core adds at most three frames to a lane (two
+from a 118-bit chunk and one padded frame). Ten cores and the frame being
+filled take at most 31 frames, so a threshold of 64 free frames covers them
+with room to spare.
+
+Cap and threshold. The builder reads only complete events, so a lane whose
+buffer holds one incomplete part and nothing else must still accept cores until
+that event ends. Such a part holds at most 960 frames, which leaves
+1,024 - 960 = 64 free frames, exactly the threshold, and ``mx_ready`` stays
+high. With a cap of 961 or more the intake could stop for good.
+
+Outstanding events. The intake counts events at dispatch and the builder frees
+them, so the count is exact apart from the two cores between the decision and
+dispatch. A limit of 56 keeps at most 58 events outstanding, within the 64
+index entries.
+
+Index write buffer. Entries wait for their frames (at most a few cycles) and
+for the port. The intake stops when fewer than four entries are free, which
+covers the two cores in flight.
+
+Prefetch queue. With writes first, one-core events at one per cycle reach the
+outstanding limit after at most (56 - 24) / (1 - 0.36) = 50 cycles, during
+which the builder takes at most 0.36 x 50 = 18 events from a full queue of 24.
+
+FIFO depth. A frame popped on ``word_clk`` is seen by the write side after at
+most one word cycle and three core cycles, and a frame issued then reaches the
+FIFO four cycles later: about 10 core cycles of round trip. The drain is 0.36
+frames per core cycle per output lane, so 3.6 frames cover the round trip and
+eight entries keep the output busy.
+
+Write queue. Each bank receives at most one frame per cycle and writes one
+whenever its queue is full, so two entries per bank suffice.
+
+Floorplan
+---------
+
+The outline is about 3:2. Signals route on M1 to M7, and M8 and M9 carry
+power. The process monitor keep-out takes the bottom-right corner, W/6 + 5 um
+wide and H/4 + 5 um tall, with no cells, macros or routing below M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - Matrix bus pins
+     - top edge, M5
+   * - Output lane pins
+     - bottom edge left of the keep-out, M5, lane 0 at the left
+   * - AHB-Lite, clocks, resets, scan
+     - left edge, M4; ``hclk`` and AHB at the top, ``core_clk`` in the middle, ``word_clk`` at the bottom
+   * - Intake
+     - top band, under the matrix pins
+   * - Encoders and packers
+     - one column per lane, lanes 0 to 3 left to right, under the intake
+   * - Banks and index
+     - a band left of the keep-out: per lane a 2 x 2 cluster of banks, the left pair mirrored so that all pins face a central channel that holds the lane's write queue, read registers and slot gating; the index unrotated above its cluster
+   * - Stream builder and FIFOs
+     - bottom band left of the keep-out, FIFO read sides under the output pins
+   * - Registers
+     - left edge, top
+
+Macros take only R0, R180, MX and MY, because ASAP7 is a FinFET process and a
+rotated macro would turn its fins and gates. The index macro (14.63 x 6 um) is
+wider than a 14 um channel, so it sits above its cluster. The first synthesis
+sets the outline at 52% utilization (standard cells and macros over the core
+area).
+
+Power
+-----
+
+Rails on M1 and M2 follow the rows. M5 vertical and M6 horizontal straps form
+the local grid, with M5 straps over every macro joining its M4 supply pins. M8
+(horizontal) and M9 (vertical) form the top mesh, and the block's supply pins
+are its M9 straps. IR is analysed with sources at the chip's bump positions
+over the block and with 1.6 mW per 256x64 macro and 0.4 mW per 64x28 macro.
+The limit is 3% of the supply on each rail.
+
+Simulation models
+-----------------
+
+The kit's ``fakeram_256x64`` model ORs each write into the old word, drives X
+while disabled and does not compile in Icarus, and its ``fakeram7_64x28`` model
+is an empty stub. The project's own behavioural models (``tb/fakeram_256x64.v``
+and ``tb/fakeram7_64x28.v``) stand in for the macros in RTL and netlist
+simulation only. They write the word as given, and keep the last read data
+while the macro is disabled.

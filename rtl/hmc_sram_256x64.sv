@@ -1,0 +1,22 @@
+// Frame bank macro wrapper
+
+module hmc_sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 ram (
+    .clk     (clk),
+    .ce_in   (chip_enable & ~test_mode),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
