@@ -164,13 +164,15 @@ Part cap
 ~~~~~~~~
 
 A part holds at most 960 frames. The packer counts the frames of the current
-part, the one being filled included, and keeps a flag that is registered from
-that count: the flag is set in the cycle after the count reaches 957. While
-the flag is set, every further record of the event on that lane is dropped and
-counted, and the lane's sticky cap flag is set. A record adds at most two
-frames, so the count is at most 958 when the flag is computed, at most 960
-after the last record taken, and the padding adds no frame. The tag and every
-record up to the drop point are kept, so the part stays decodable.
+part, the one being filled included. Let c(k) be that count after record k of
+the part (the tag counts with the first record). Record k+1 is dropped when
+c(k-1) is at least 957, so the decision uses a flag that was registered one
+record earlier and stays out of the pointer loop, and it does not depend on the
+cycles between records. Every further record of the event on that lane is
+dropped too and counted, and the lane's sticky cap flag is set by the first
+drop. A record adds at most two frames, so c(k-1) at most 956 gives c(k) at
+most 958 and c(k+1) at most 960, and the padding adds no frame. The tag and
+every record up to the drop point are kept, so the part stays decodable.
 
 Event and stream
 ~~~~~~~~~~~~~~~~
@@ -545,9 +547,14 @@ them, so the count is exact apart from the two cores between the decision and
 dispatch. A limit of 56 keeps at most 58 events outstanding, within the 64
 index entries.
 
-Index write buffer. Entries wait for their frames (at most a few cycles) and
-for the port. The intake stops when fewer than four entries are free, which
-covers the two cores in flight.
+Index write buffer. Writes to the index have priority, so an entry waits only
+for its part's frames to leave the bank queues. A frame that is alone in its
+queue can wait behind reads until the next frame for that bank arrives, which
+is at most four frames of the lane later, and then the full queue forces the
+write. With one part per cycle the head entry therefore waits at most about
+five cycles, and the buffer holds at most about six entries. The intake also
+stops when fewer than four entries are free, and an assertion in the event
+buffer checks in every simulation that the buffer never overflows.
 
 Prefetch queue. With writes first, one-core events at one per cycle reach the
 outstanding limit after at most (56 - 24) / (1 - 0.36) = 50 cycles, during

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reading
+the requirements and the plan and working concrete cases through them. The
+tables below keep each fault that was shown with a failing case, how it was
+fixed, and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A FIFO holds A, B and C and ``ol_ready[0]`` is 1, 1, 0, 1 on four word edges. With ``ol_ready`` registered first, C is lost or the lane must drop ``ol_valid`` after every transfer. An AHB read with ``haddr`` registered at the end of the address phase returns stale data and cannot insert a wait state in time.
+     - serious
+     - ``ol_ready`` drives the FIFO pop and output load directly. The AHB address-phase inputs feed the decode that loads ``hrdata``, ``hreadyout`` and ``hresp``. Only the matrix bus is registered at the port.
+     - ``test=ready_patterns`` (every ``ol_ready`` pattern of period up to four); ``test=registers`` (zero-wait reads, read after write of one address)
+   * - 2
+     - One-core events with one hit give four one-frame parts. At one part per builder cycle the output carries one frame per core cycle, 178 of the 256 bits per word cycle.
+     - serious
+     - A read takes the next four frames of the event stream across part boundaries, the four index entries of the next event are prefetched together, and the lanes' read data is gated into stripe slots and ORed onto one bus.
+     - ``test=workload``, whose one-frame-part stretch counts in ``drain_bits_per_word_cycle``
+   * - 3
+     - Clusters 84 um tall standing above a 45 um keep-out end 31 um below the top, leaving 31 um for 63% of the cells.
+     - serious
+     - The four clusters stand left of the keep-out on a bottom band, and the intake, encoders and packers take the top region.
+     - first floorplan and placement run in the run records; the floorplan check in CI
+   * - 4
+     - A synchronizer on ``hresetn`` still clears the captured address phase of a write issued in the first cycle after reset, while ``hreadyout`` reads 1, so the write is lost.
+     - serious
+     - ``hresetn`` is used directly as the synchronous reset of the ``hclk`` domain, with the AHB-Lite input budget.
+     - ``test=resets`` (an AHB write and read in the first cycle after ``hresetn`` rises)
+   * - 5
+     - After a word reset, with one-frame parts the FIFOs may hold eight whole events that vanish while output resumes mid-event; with a 40-frame part, delivered frames are sent twice.
+     - serious
+     - Events with a frame issued and not delivered are discarded and counted, the FIFOs are emptied by moving the write pointers back to the read pointers, and output resumes with the next whole event on lane 0.
+     - ``test=resets`` (word reset in mid-traffic, decoder checks the event boundary, order and ``DISCARDED``)
+   * - 6
+     - The kit's 256x64 model ORs each write into the old word, so every reused row reads corrupted data once a buffer wraps. It drives X while disabled and does not compile in Icarus, and the 64x28 model is an empty stub.
+     - serious
+     - The project has its own behavioural models of both macros, named in the sign-off configuration.
+     - ``test=workload`` wraps every lane's buffer more than once
+   * - 7
+     - The window register and the part-length limit are one-cycle loops too, and a limit compare on the new sum would join the pointer loop.
+     - minor
+     - The limit acts on a flag registered from the part's frame count three frames below the 960-frame cap.
+     - ``test=limits`` (part cap and ``DROPPED``); placed timing report
+   * - 8
+     - With one-core events every packer writes an index entry each cycle while the builder prefetches from the same single-port macro.
+     - minor
+     - An index write buffer per lane with a stated priority (see the second review, case 2).
+     - ``test=workload``; ``test=limits`` (index full)
+   * - 9
+     - ``test_mode`` was read by nothing.
+     - minor
+     - It bypasses the reset synchronizers and holds the SRAM chip enables low.
+     - scan shift simulation; sign-off in mode ``shift``
+   * - 10
+     - A status read can wait out a whole reset of the other domain.
+     - minor
+     - A read already waiting on a domain that enters reset completes at once with the reset value.
+     - ``test=registers``
+   * - 11
+     - Tag order and arrival order can differ.
+     - minor
+     - Events are sent in arrival order under their own tags, and an out-of-sequence tag is counted.
+     - ``test=limits`` (``TAG_ERRORS``)
+   * - 12
+     - The end-of-event token of an empty last core was undefined.
+     - minor
+     - The token goes to every lane in the core's dispatch cycle, empty or not.
+     - ``test=limits`` (empty events)
+   * - 13
+     - Hold buffers at SRAM inputs and on scan paths were missing from the cell estimate.
+     - minor
+     - About 10,000 are counted separately from the synthesized count that the lane count steers.
+     - cell counts in the run records
+   * - 14
+     - With three lanes a full core takes two cycles and the intake goal fails.
+     - minor
+     - Four lanes are kept.
+     - ``test=workload`` (``intake_cores_per_cycle``)
+   * - 15
+     - The locked cell ceiling is twice the estimate, which reads as relaxing the size target.
+     - not a fault
+     - No change: the ceiling stops runaway synthesis, and the size target is met by the lane count.
+     - first synthesis count in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - With the FIFOs empty and reads keeping priority, a one-core event's lane 3 frame can wait in the write queue while its index entry, written at once, is read and the frame's bank is read in cycle 8, sending an old word.
+     - serious
+     - A part's index entry becomes ready only when no bank queue holds a frame of the part.
+     - bench assertion that no read meets a queued frame; ``test=workload``
+   * - 17
+     - One-core sparse events at one per cycle need 1.36 accesses per cycle of each single-port index. With reads first the write buffer overflows after about 22 cycles; with writes first the FIFOs run dry.
+     - serious
+     - Entries enter a 24-entry prefetch queue directly while the macro is empty, writes have priority, and ``mx_ready`` also watches write-buffer space.
+     - ``test=workload`` (one-frame-part stretch); ``test=limits`` (index full)
+   * - 18
+     - After a core reset in mid-event the intake took the rest of the event as a whole event, with a normal tag and no flag.
+     - serious
+     - The matrix bus has ``mx_first``, and after a core reset the intake discards cores until one arrives with it set.
+     - ``test=resets`` (core reset in mid-event)
+   * - 19
+     - Each index macro was turned R90, which turns its fins and gates against the rest of a FinFET chip and lays its M4 supply pins parallel to the M5 straps.
+     - serious
+     - Macros take only R0, R180, MX and MY, and each index sits unrotated above its cluster.
+     - floorplan check in CI (orientations)
+   * - 20
+     - An AHB read whose address phase is the data phase of a write to ``CTRL`` loaded ``hrdata`` from the old contents.
+     - serious
+     - The written bits are forwarded from ``hwdata``.
+     - ``test=registers``
