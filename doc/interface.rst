@@ -168,8 +168,9 @@ checked, and a narrower write writes the whole word. ``hresp`` is always OKAY.
 A transfer is taken in an address phase with ``hsel``, ``hready`` and
 ``htrans[1]`` high. Registers of the ``hclk`` domain answer with no wait
 state. Registers of the core and word domains are read and cleared through a
-handshake with wait states: typically five to seven ``hclk`` cycles for the
-core domain and six to eight for the word domain.
+handshake with wait states: four to six for the core domain and five to eight
+for the word domain, and a few more when an earlier handshake is still
+finishing.
 
 Register map
 ~~~~~~~~~~~~

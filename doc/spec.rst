@@ -249,8 +249,10 @@ A read of a core-domain or word-domain register while that domain is in reset
 returns the reset value (0) without wait states, and a read already waiting on
 a domain that enters reset completes at once with that value. The same holds
 for a clearing write. The hclk domain learns of the other resets through
-synchronizers, so "in reset" means from two ``hclk`` cycles after the reset
-port falls until two ``hclk`` cycles after it rises.
+synchronizers, so "in reset" means from two or three ``hclk`` cycles after the
+reset port falls until four ``hclk`` cycles after it rises. A clearing write
+taken in the cycles before ``hclk`` sees a reset may take effect after that
+reset ends.
 
 Microarchitecture
 -----------------
@@ -459,11 +461,11 @@ Stream builder
 ~~~~~~~~~~~~~~
 
 The builder holds the current event (start and frame count of the four parts),
-its position (lane and frames left in that lane's part) and the stripe pointer
-(output lane of the next stream frame). The next event is the four prefetch
-queue heads; when all four are valid and the current event issues its last
-read, the builder pops them in the same cycle, so events follow each other
-without a gap.
+its position (frames left and next address of each part) and the stripe
+pointer (output lane of the next stream frame). When all four prefetch queue
+heads are valid and its pending register is free, it pops them into that
+register, one event ahead, so that the next event's first read follows the
+current event's last read without a gap.
 
 A read is issued when the current event is valid, every output lane has a
 credit, and no bank the read needs is full. It takes the next frames of the
@@ -495,17 +497,22 @@ Once the last frames of an event are in the lane slot registers (edge 3), the
 builder releases the four parts' frames and signals the intake that one event
 is freed.
 
-Word reset in the core domain. The builder keeps a queue of the last 16 events
+Word reset in the core domain. The builder keeps a queue of up to 16 events
 that have finished issuing, each with the four FIFO write pointers after its
-last frame. An event is delivered on output lane i when ``(read_i - end_i)
-mod 16 < 8``, with 4-bit pointers, and the head entry leaves the queue once it
-is delivered on all four lanes. When the synchronized word reset is seen, the
-builder stops issuing, waits eight cycles for the read pipeline to drain and
-the read pointers to settle, counts the queued undelivered events and the
-current event if it has issued a frame, frees the current event, moves each
-write pointer back to its read pointer, clears the queue, sets the stripe
-pointer to 0, toggles the flush flag, and resumes once the synchronized reset
-has ended.
+last frame. Event e is delivered on output lane i once ``(read_i - end_i) mod
+16 < 8`` has been seen, with 4-bit pointers. The test is latched for every
+entry and lane in every cycle, because a fast lane can run eight frames past
+an event while a slow lane still holds it. The head entry leaves the queue once
+it is delivered on all four lanes. At most nine events can be undelivered, so
+the queue never fills. When the synchronized word reset is seen, the builder
+stops issuing, waits eight cycles for the read pipeline to drain and the read
+pointers to settle, and counts the queued undelivered events and the current
+event if it has issued a frame. It frees that current event (a current event
+that has issued nothing is kept and sent whole later), moves each write pointer
+back to its read pointer, clears the queue, sets the stripe pointer to 0,
+toggles the flush flag, and resumes once the synchronized reset has ended. The
+FIFO read sides wait for a flush toggle after any reset of theirs, so the
+builder also runs the flush once after each core reset.
 
 Output FIFO
 ~~~~~~~~~~~
