@@ -1,0 +1,93 @@
+# Flow settings for hmc
+
+# Design and run
+DESIGN_JSON ?= design.json
+BUILD_DIR   ?= build/hmc
+THREADS     ?= 4
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       = $(PLATFORM_DIR)/lef
+TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SITE          = asap7sc7p5t
+MACROS        = fakeram_256x64 fakeram7_64x28
+
+# Logic and flops map to LVT, which meets the core period at the slow corner.
+# RVT is loaded beside it, so that the resizer can later trade slack for
+# leakage. SLVT is not used.
+VT_FLAVORS = L R
+
+# Synthesis
+SYNTH_CORNER     = SS
+SYNTH_PERIOD_PS  = 900.9
+SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+SYNTH_KEEP_CELLS = ICG*
+SYNTH_TIE_HI     = TIEHIx1_ASAP7_75t_L H
+SYNTH_TIE_LO     = TIELOx1_ASAP7_75t_L L
+SYNTH_BUFFER     = BUFx2_ASAP7_75t_L A Y
+
+# Floorplan
+FLOOR_UTILIZATION   = 52
+FLOOR_ASPECT        = 1.5
+FLOOR_ASPECT_LIMIT  = 1.65
+FLOOR_CORE_MARGIN   = 2.16
+FLOOR_KEEPOUT_WIDTH_DIVISOR  = 6
+FLOOR_KEEPOUT_HEIGHT_DIVISOR = 4
+FLOOR_KEEPOUT_EXTRA = 5
+FLOOR_BOTTOM_BAND   = 30
+FLOOR_CHANNEL       = 14
+FLOOR_CLUSTER_GAP   = 2
+FLOOR_STACK_GAP     = 2
+FLOOR_INDEX_GAP     = 0.54
+FLOOR_MACRO_HALO    = 1.08
+FLOOR_ROW_MIN_WIDTH = 4.32
+FLOOR_TAP_CELL      = TAPCELL_ASAP7_75t_L
+FLOOR_TAP_DISTANCE  = 25
+FLOOR_PIN_HORIZONTAL = M4
+FLOOR_PIN_VERTICAL   = M5
+FLOOR_SIGNAL_LAYERS  = M1-M7
+FLOOR_CLOCK_LAYERS   = M4-M7
+
+# Scan
+SCAN_CHAINS_CORE = 14
+SCAN_CHAINS_WORD = 1
+SCAN_CHAINS_HCLK = 1
+SCAN_SWAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+SCAN_SYNC_REGISTER = stage
+
+# Power grid
+PDN_RAIL_WIDTH   = 0.018
+PDN_RAIL_PITCH   = 0.54
+PDN_M5_WIDTH     = 0.12
+PDN_M5_SPACING   = 0.072
+PDN_M5_PITCH     = 5.4
+PDN_M5_OFFSET    = 0.3
+PDN_M6_WIDTH     = 0.288
+PDN_M6_SPACING   = 0.096
+PDN_M6_PITCH     = 5.4
+PDN_M6_OFFSET    = 0.513
+PDN_MACRO_M5_PITCH = 2.7
+PDN_MACRO_HALO   = 0.54
+# The M8 pair sits in the gap between the M6 pairs of its 5.4 um period.
+# Elsewhere the M6 pads of the M5-M8 via stacks land on M6 straps of the
+# other net and short the supplies.
+PDN_MESH_WIDTH   = 1.6
+PDN_MESH_SPACING = 0.8
+PDN_MESH_PITCH   = 21.6
+PDN_MESH_OFFSET  = 2.2
+PDN_CUT_PITCH_M5_M8 = 0.078
+PDN_CUT_PITCH_M8_M9 = 0.114
+PDN_RC_M8        = 8.4e-3
+PDN_RC_M9        = 8.9e-3
+
+# Placement
+PLACE_DENSITY       = 0.62
+PLACE_TIMING_DRIVEN = 1
+PLACE_SLEW_MARGIN   = 20
+PLACE_CAP_MARGIN    = 20
+
+# Reports
+REPORT_PATHS         = 10
+REPORT_LATE_CAP_LOW  = 1.08
+REPORT_LATE_CAP_HIGH = 1.05

@@ -1,0 +1,113 @@
+# Flow settings and kit files
+
+# Read flow/config.mk. Make exports every setting, and a value in the
+# environment wins, so that a command-line override reaches the scripts too.
+proc read_settings {path} {
+  set text [read [set channel [open $path]]]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*[?:+]?=\s*(.*?)\s*$} $line -> name value]} {
+      continue
+    }
+    if {[info exists ::env($name)]} {
+      set value $::env($name)
+    } else {
+      while {[regexp {\$\(([A-Za-z0-9_]+)\)} $value whole inner]} {
+        set replacement ""
+        if {[info exists ::setting($inner)]} {
+          set replacement $::setting($inner)
+        } elseif {[info exists ::env($inner)]} {
+          set replacement $::env($inner)
+        }
+        set value [string map [list $whole $replacement] $value]
+      }
+    }
+    set ::setting($name) $value
+  }
+}
+
+proc setting {name} {
+  return $::setting($name)
+}
+
+# Print progress with the time since the script started
+set start_time [clock seconds]
+proc progress {message} {
+  set elapsed [expr {[clock seconds] - $::start_time}]
+  puts [format "== %s (%d:%02d)" $message [expr {$elapsed / 60}] [expr {$elapsed % 60}]]
+}
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+read_settings $flow_dir/config.mk
+set build_dir [file join $project_dir [setting BUILD_DIR]]
+file mkdir $build_dir/reports $build_dir/logs
+
+# List the Liberty files of one corner for every flavour in use
+proc liberty_files {corner} {
+  set dir [setting LIB_DIR]
+  set files {}
+  foreach flavour [setting VT_FLAVORS] {
+    set tag [dict get {L LVT R RVT SL SLVT} $flavour]
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files {*}[glob $dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]
+    }
+  }
+  foreach macro [setting MACROS] {
+    lappend files $dir/$macro.lib
+  }
+  return $files
+}
+
+# List the technology, cell and macro LEF files
+proc lef_files {} {
+  set dir [setting LEF_DIR]
+  set files [list [setting TECH_LEF]]
+  foreach flavour [setting VT_FLAVORS] {
+    lappend files $dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro [setting MACROS] {
+    lappend files $dir/$macro.lef
+  }
+  return $files
+}
+
+# Load the kit at the slow corner, then a checkpoint if one is given
+proc open_stage {odb} {
+  set_thread_count [setting THREADS]
+  source [setting PLATFORM_DIR]/liberty_suppressions.tcl
+  foreach lef [lef_files] {
+    read_lef $lef
+  }
+  foreach lib [liberty_files SS] {
+    read_liberty $lib
+  }
+  if {$odb ne ""} {
+    read_db $odb
+    use_kit_rc
+  }
+}
+
+# Use the kit's wire RC, and give the power mesh layers a resistance
+proc use_kit_rc {} {
+  source [setting PLATFORM_DIR]/setRC.tcl
+  set_layer_rc -layer M8 -resistance [setting PDN_RC_M8] -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance [setting PDN_RC_M9] -capacitance 1e-10
+}
+
+# Read constraints and stop on any object that they miss
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $sdc: $message"
+  }
+  set missing [regexp -all -inline -line {^.*not found.*$} $log]
+  if {[llength $missing]} {
+    error "$sdc names objects that do not exist:\n[join $missing \n]"
+  }
+}
