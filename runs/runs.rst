@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is setup at
+SS in mode ``func`` with 5% OCV, 10% on the macros and 3% setup uncertainty;
+hold, overflow and DRC are filled in from the stage that measures them. The
+record of each run is in this folder under the run's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - df02496
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,666 (62,608 cells)
+   * - 002
+     - 2db4f83
+     - detailed placement
+     - -14.2
+     - -76.2
+     - not run
+     - not run
+     - not run
+     - 21,846 cells and macros
