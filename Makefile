@@ -32,7 +32,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth units floorplan pdn gplace place report check ci early clean FORCE
+.PHONY: all synth units floorplan pdn gplace place report check ci early clean test test-model test-function FORCE
 all: report check
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -112,7 +112,7 @@ check: $(BUILD_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # Check constraints and taps as sign-off reads them, before routing
-EARLY = if [ -f signoff/hmc.toml ]; then signoff run signoff/hmc.toml --early $<; else echo "early: no signoff/hmc.toml yet"; fi
+EARLY = signoff run signoff/hmc.toml --early $<
 
 early: $(BUILD_DIR)/3_5_gplace.odb
 	@$(EARLY)
@@ -121,6 +121,18 @@ early: $(BUILD_DIR)/3_5_gplace.odb
 ci: $(BUILD_DIR)/3_5_gplace.odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 	@$(EARLY)
+
+# Run what CI runs, the function checks beside the flow
+SIGNOFF_JOBS ?= 8
+
+test:
+	$(MAKE) -j3 test-model test-function ci
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+test-function:
+	signoff run signoff/hmc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(STAMPS) $(BUILD_DIR)/reports
