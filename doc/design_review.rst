@@ -23,7 +23,7 @@ First review
      - A FIFO holds A, B and C and ``ol_ready[0]`` is 1, 1, 0, 1 on four word edges. With ``ol_ready`` registered first, C is lost or the lane must drop ``ol_valid`` after every transfer. An AHB read with ``haddr`` registered at the end of the address phase returns stale data and cannot insert a wait state in time.
      - serious
      - ``ol_ready`` drives the FIFO pop and output load directly. The AHB address-phase inputs feed the decode that loads ``hrdata``, ``hreadyout`` and ``hresp``. Only the matrix bus is registered at the port.
-     - ``test=ready_patterns`` (every ``ol_ready`` pattern of period up to four); ``test=registers`` (zero-wait reads, read after write of one address)
+     - ``test=ready`` (every ``ol_ready`` pattern of period up to four); ``test=registers`` (zero-wait reads, read after write of one address)
    * - 2
      - One-core events with one hit give four one-frame parts. At one part per builder cycle the output carries one frame per core cycle, 178 of the 256 bits per word cycle.
      - serious

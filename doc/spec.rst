@@ -626,7 +626,7 @@ Simulation models
 
 The kit's ``fakeram_256x64`` model ORs each write into the old word, drives X
 while disabled and does not compile in Icarus, and its ``fakeram7_64x28`` model
-is an empty stub. The project's own behavioural models (``tb/fakeram_256x64.v``
-and ``tb/fakeram7_64x28.v``) stand in for the macros in RTL and netlist
+is an empty stub. The project's own behavioural models (``tb/models/fakeram_256x64.v``
+and ``tb/models/fakeram7_64x28.v``) stand in for the macros in RTL and netlist
 simulation only. They write the word as given, and keep the last read data
 while the macro is disabled.
