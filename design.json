@@ -32,7 +32,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1", "+test=ready +seed=2", "+test=limits +seed=3", "+test=resets +seed=4",
+                 "+test=registers +seed=5", "+test=ready +seed=12", "+test=limits +seed=13", "+test=resets +seed=14",
+                 "+test=registers +seed=15", "+test=resets +seed=24"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/hmc_model.py",

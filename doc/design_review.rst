@@ -111,7 +111,7 @@ Second review
      - With the FIFOs empty and reads keeping priority, a one-core event's lane 3 frame can wait in the write queue while its index entry, written at once, is read and the frame's bank is read in cycle 8, sending an old word.
      - serious
      - A part's index entry becomes ready only when no bank queue holds a frame of the part.
-     - bench assertion that no read meets a queued frame; ``test=workload``
+     - ``test=workload`` and ``test=ready``, which compare every delivered frame with the expected one, so a frame read before it was written shows as a mismatch
    * - 17
      - One-core sparse events at one per cycle need 1.36 accesses per cycle of each single-port index. With reads first the write buffer overflows after about 22 cycles; with writes first the FIFOs run dry.
      - serious
