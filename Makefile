@@ -23,6 +23,18 @@ PDN_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter PDN_%,$(.VARIABLES)) FLOOR_MA
 GPLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter SCAN_%,$(.VARIABLES)) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 PLACE_SETTINGS := $(sort $(COMMON_SETTINGS) PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 REPORT_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter REPORT_%,$(.VARIABLES)))
+REPAIR_SETTINGS := CORNERS REPAIR_DONT_USE REPAIR_DELAY_CELLS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS
+CTS_SETTINGS := $(sort $(COMMON_SETTINGS) $(REPAIR_SETTINGS) $(filter CTS_%,$(.VARIABLES)))
+GROUTE_SETTINGS := $(sort $(COMMON_SETTINGS) $(REPAIR_SETTINGS) $(filter ROUTE_%,$(.VARIABLES)))
+DROUTE_SETTINGS := $(sort $(COMMON_SETTINGS) FLOOR_SIGNAL_LAYERS)
+FINISH_SETTINGS := $(sort $(COMMON_SETTINGS) CORNERS FILL_CELLS)
+GDS_SETTINGS := $(sort $(COMMON_SETTINGS) GDS_ALLOW_EMPTY)
+
+# Kit files for KLayout, which reads no flow settings of its own
+TOP := $(shell jq -r .top $(DESIGN_JSON))
+KIT_LEFS := $(TECH_LEF) $(foreach flavour,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+KIT_GDS := $(foreach flavour,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Rewrite a stage's stamp only when the content of its inputs or the value of
 # its settings changed, so that make reruns a stage on content, not on dates
@@ -107,6 +119,71 @@ $(BUILD_DIR)/reports/place_timing.txt: $(STAMPS)/report
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_report.log | grep --line-buffered -E "^(==|corner|placement|global)|Error|ERROR" || true
 	@test $@ -nt $<
 
+.PHONY: cts groute route finish gds picture clocks vt final
+cts: $(BUILD_DIR)/5_1_cts.odb
+groute: $(BUILD_DIR)/5_2_groute.odb
+route: $(BUILD_DIR)/5_3_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+picture: $(BUILD_DIR)/reports/layout.png
+final: gds picture clocks vt
+
+# Build the clock trees and repair timing at the slow and fast corners
+$(STAMPS)/cts: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(SDC) flow/cts.tcl flow/settings.tcl,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/5_1_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_cts.log | grep --line-buffered -E "^(==|cts:|SS:|FF:)|RSZ-00(32|40|46|64|94)|Error|ERROR" || true
+	@test $@ -nt $<
+
+# Route globally, repair on the routes, and stop on overflow or far missed setup
+$(STAMPS)/groute: $(BUILD_DIR)/5_1_cts.odb FORCE
+	$(call stamp,$< $(SDC) flow/global_route.tcl flow/settings.tcl,$(GROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_2_groute.odb: $(STAMPS)/groute
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_2_groute.log | grep --line-buffered -E "^(==|SS:|FF:|Total)|GRT-0(096|101|116|119)|RSZ-00(32|40|46|64)|Error|ERROR" || true
+	@test $@ -nt $<
+
+# Route in detail and check antennas
+$(STAMPS)/route: $(BUILD_DIR)/5_2_groute.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl flow/settings.tcl,$(DROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_3_route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log | grep --line-buffered -E "^(==|route:)|Number of violations|Error|ERROR" || true
+	@test $@ -nt $<
+
+# Fill, write the final database, DEF and netlist, and time them extracted
+$(STAMPS)/finish: $(BUILD_DIR)/5_3_route.odb FORCE
+	$(call stamp,$< $(SDC) flow/finish.tcl flow/settings.tcl,$(FINISH_SETTINGS))
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log | grep --line-buffered -E "^(==|SS:|FF:|cells|utilization)|Error|ERROR" || true
+	@test $@ -nt $<
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+# Stream the GDS with the kit's layer map and cell layouts
+$(STAMPS)/gds: $(BUILD_DIR)/6_final.def FORCE
+	$(call stamp,$< flow/gds.py $(KIT_LEFS) $(KIT_GDS),$(GDS_SETTINGS))
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
+	klayout -zz -r flow/gds.py -rd design=$(TOP) -rd def_file=$(BUILD_DIR)/6_final.def -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd out_file=$@ \
+	  2>&1 | tee $(LOGS)/6_gds.log | grep --line-buffered -E "^gds:|ERROR"
+	@test $@ -nt $<
+
+# Draw the routed layout
+$(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd tech=$(KLAYOUT_TECH) -rd lefs="$(KIT_LEFS)" \
+	  -rd width=$(PICTURE_WIDTH) -rd out_file=$@ 2>&1 | grep -E "^picture:|ERROR"
+
+# Report the clock trees and the SLVT share of the final database
+clocks: $(BUILD_DIR)/6_final.odb
+	CLOCK_ODB=$< $(OPENROAD) scripts/clock_report.tcl 2>&1 | grep -v -E "^(\[INFO|\[WARNING STA-1|OpenROAD|Features|This program|Components)" | tee $(BUILD_DIR)/reports/clock_report.txt
+
+vt: $(BUILD_DIR)/6_final.odb
+	VT_ODB=$< $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep -v -E "^(\[INFO|OpenROAD|Features|This program|Components)" | tee $(BUILD_DIR)/reports/vt_share.txt
+
 # Check the floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -135,6 +212,20 @@ test-function:
 	signoff run signoff/hmc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 clean:
-	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(STAMPS) $(BUILD_DIR)/reports
+	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/6_final.* $(STAMPS) $(BUILD_DIR)/reports
 
 FORCE:
+
+# Simulate the scan chains and the reset in four states
+SIM_DIR ?= $(BUILD_DIR)/sim
+
+.PHONY: scan-sim xcheck xcheck-netlist
+
+scan-sim:
+	scripts/scan_shift.sh
+
+xcheck:
+	scripts/reset_xcheck.sh rtl
+
+xcheck-netlist:
+	scripts/reset_xcheck.sh netlist

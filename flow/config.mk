@@ -91,3 +91,30 @@ PLACE_CAP_MARGIN    = 20
 REPORT_PATHS         = 10
 REPORT_LATE_CAP_LOW  = 1.08
 REPORT_LATE_CAP_HIGH = 1.05
+
+# Corners for repair after the tree. Repair keeps the kit's list of cells
+# not to use, but may take its delay cells for hold.
+CORNERS            = SS FF
+REPAIR_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7*
+REPAIR_DELAY_CELLS = HB*xp67_ASAP7*
+
+# Clock trees
+CTS_BUFFER           = BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+CTS_WIRE_LAYER       = M5
+CTS_ARGS             =
+CTS_SETUP_MARGIN     = 10
+CTS_HOLD_MARGIN      = 20
+
+# Routing. M1 carries the rails and every cell pin, so global routing keeps
+# most of its tracks free for pin access.
+ROUTE_LAYER_ADJUSTMENTS = M1 0.9 M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+ROUTE_SETUP_MARGIN = 10
+ROUTE_HOLD_MARGIN  = 15
+ROUTE_SETUP_LIMIT  = -50
+ROUTE_THREADS      = 8
+
+# Final views
+FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+GDS_ALLOW_EMPTY = fakeram.*
+PICTURE_WIDTH   = 800

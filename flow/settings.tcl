@@ -53,7 +53,9 @@ proc liberty_files {corner} {
   foreach flavour [setting VT_FLAVORS] {
     set tag [dict get {L LVT R RVT SL SLVT} $flavour]
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend files {*}[glob $dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]
+      # Take one file a group, since the kit ships two equal copies of
+      # the fast RVT SIMPLE library
+      lappend files [lindex [lsort [glob $dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]] end]
     }
   }
   foreach macro [setting MACROS] {
@@ -75,15 +77,25 @@ proc lef_files {} {
   return $files
 }
 
-# Load the kit at the slow corner, then a checkpoint if one is given
-proc open_stage {odb} {
+# Load the kit at the slow corner, or at every corner listed, then a
+# checkpoint if one is given
+proc open_stage {odb {corners SS}} {
   set_thread_count [setting THREADS]
   source [setting PLATFORM_DIR]/liberty_suppressions.tcl
   foreach lef [lef_files] {
     read_lef $lef
   }
-  foreach lib [liberty_files SS] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [liberty_files $corners] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [liberty_files $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
   if {$odb ne ""} {
     read_db $odb
@@ -110,4 +122,15 @@ proc read_constraints {sdc} {
   if {[llength $missing]} {
     error "$sdc names objects that do not exist:\n[join $missing \n]"
   }
+}
+
+# Summarize setup and hold slack at each corner, in ps
+proc slack_summary {corners} {
+  set lines {}
+  foreach corner $corners {
+    lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  return [join $lines \n]
 }
