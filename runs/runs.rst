@@ -36,3 +36,12 @@ record of each run is in this folder under the run's number.
      - not run
      - not run
      - 21,846 cells and macros
+   * - 003
+     - 949de06
+     - own checks on damaged inputs
+     -
+     -
+     -
+     -
+     -
+     -

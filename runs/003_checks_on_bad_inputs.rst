@@ -1,0 +1,38 @@
+Run 003: the project's own checks on damaged inputs
+===================================================
+
+Each of the project's own checks was run once on an input damaged on purpose,
+to see it fail, and then on the real design, where it passed. The damaged
+inputs were made in scratch folders and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damaged input
+     - Result
+   * - ``scripts/check_floorplan.tcl``
+     - the global-placement database of run 002 with one bank turned R90
+     - exit 1 with five failures: orientation, off the placement grid, macro overlap, lane 2 banks not facing their channel, lane 2 cluster out of order
+   * - ``make scan-sim``
+     - the placed netlist with the scan input of one flop of chain 5 tied to 0, and one flop of chain 9 skipped
+     - ``SCAN FAIL: 2 of 16 chains``; chain 5 measures no length, chain 9 measures 1,159 flops and an inversion against 1,160 and none
+   * - ``make xcheck``
+     - a copy of the RTL whose intake does not reset its outstanding-event count
+     - ``XCHECK FAIL: 860 unknown control outputs, traffic stalled``, with ``mx_ready`` unknown from 44.55 ns
+   * - ``make xcheck-netlist``
+     - the placed netlist with one bit of that count held at its start value
+     - the run started from all zeros stalls while the others pass, so the check fails
+
+On the placed design of run 002 all four pass. The scan simulation measured
+every chain at its recorded length and inversion (1,160 or 1,161 flops on
+``core_clk``, 500 on ``word_clk``, 57 on ``hclk``) with no bit error, in 2 min
+52 s, most of it the Verilator build. The four-state simulation checked 674
+core, 247 word and 152 hclk edges with no unknown control output.
+
+Two limits of these checks: the scan simulation sees the length, inversion and
+connection of each chain but not the order of flops inside it, and the
+netlist check cannot be purely four-state, because gate simulation keeps some
+unknowns that the logic resolves (a flop whose reset value is reached through
+two gates that both see its own unknown output). It therefore starts every
+flop at 0, at 1 and at random, and compares each run with the RTL.

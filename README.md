@@ -15,8 +15,9 @@ clock trees, routing, GDS and the full sign-off run are open.
 
 ## Targets
 
-Figures come from the runs named in the last column, at commit 2db4f83 for
-the flow and df02496 for the RTL; `runs/` holds their records.
+Figures come from the runs named in the last column: runs 001 and 002 at
+commit 2db4f83, whose records are in `runs/`, and the bench figures from the
+sign-off command's bench check at commit 0672f6d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,7 +31,7 @@ the flow and df02496 for the RTL; `runs/` holds their records.
 | Static IR drop per rail | at most 3% | not measured yet | |
 | Intake rate | at least 1.0 core per cycle | 1.0 | bench `test=workload` |
 | Drain rate | at least 256 bits per word cycle | 256 | bench `test=workload` |
-| Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops | run 002 |
+| Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops, shift simulation passes | run 002 |
 | Late-kit ECO | no banned cell, at most 5% of instances | not started | |
 
 ## Closed and open
@@ -39,19 +40,25 @@ Closed:
 
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review
   table (`doc/design_review.rst`)
-- reference model and decoder (`model/`) with their tests
+- reference model and decoder (`model/`) with 35 tests
 - RTL of every unit at full size, four lanes, with scan ports
-- self-checking top-level bench: the sign-off command's `design` and `bench`
-  checks pass, with coverage above its bar
+- self-checking top-level bench of ten runs: the sign-off command's `design`
+  and `bench` checks pass, and coverage reaches 99.85% of lines and 99.29% of
+  branches (not yet part of CI, which takes it from RTL freeze on)
 - constraints for modes `func` and `shift`, and the flow through detailed
-  placement with scan swap and stitching
+  placement with scan swap and stitching, checked by `make check`
+- own checks: `make scan-sim` shifts patterns through all 16 chains of the
+  placed netlist, `make xcheck` and `make xcheck-netlist` find no unknown
+  control output after reset
 
 Open:
 
-- mutants: 25 of 30 caught over all modules, against 26 needed (listed in
-  `signoff/pending`)
-- clock trees, routing, GDS, final views and the full sign-off run
-- IR drop, hold, power, DRC and LVS
+- mutants: 25 of 30 caught over all modules, against 26 needed, and 19 of 20
+  in control logic; listed in `signoff/pending` with the survivors' causes
+- clock trees, routing, GDS and final views: the stages are written
+  (`make cts groute route finish gds`) but not yet run to the end
+- the full sign-off run, with hold, power, IR drop, DRC and LVS
+- RTL freeze
 - the late-kit ECO
 
 ## Build and test
@@ -73,4 +80,5 @@ Flow stages, each saving a database under `build/hmc/`:
 
     make synth floorplan pdn gplace place report check
 
-`make units` gives the cell count of each unit alone.
+`make units` gives the cell count of each unit alone, and `make scan-sim`,
+`make xcheck` and `make xcheck-netlist` run the project's own simulations.
