@@ -47,7 +47,6 @@ clock_tree_synthesis \
   -buf_list [setting CTS_BUFFER] \
   -root_buf [setting CTS_ROOT_BUFFER] \
   -sink_clustering_enable \
-  {*}[setting CTS_ARGS] \
   -repair_clock_nets
 
 # Find the buffers that drive registers straight from a root, with no clock
@@ -81,7 +80,7 @@ proc register_buffers {net} {
 set micron [$block getDbUnitsPerMicron]
 set index 0
 foreach {iterm root} $macro_pins {
-  lassign [$iterm getAvgXY] found x y
+  lassign [$iterm getAvgXY] -> x y
   set nearest ""
   set best 1e30
   foreach leaf [register_buffers $root] {

@@ -3,15 +3,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 open_stage $build_dir/5_2_groute.odb
+set_thread_count [setting ROUTE_THREADS]
+set_routing_layers -signal [setting FLOOR_SIGNAL_LAYERS] -clock [setting FLOOR_CLOCK_LAYERS]
 set reports $build_dir/reports
 
 # Route
 progress "detailed routing"
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer [lindex [split [setting FLOOR_SIGNAL_LAYERS] -] 0] \
-  -top_routing_layer [lindex [split [setting FLOOR_SIGNAL_LAYERS] -] 1] \
-  -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # Count the router's markers, which are all in its last report
 set violations 0

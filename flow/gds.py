@@ -1,7 +1,4 @@
 # Stream of hmc to GDS
-#
-# Run by KLayout with these variables set by -rd: design, def_file, tech,
-# lefs, cell_gds, allow_empty and out_file.
 
 import re
 import sys
@@ -9,13 +6,16 @@ import sys
 import pya
 
 # Read the DEF with the kit's layer map. The technology's own LEF path
-# counts from the DEF's folder, so give every LEF by its full path.
+# counts from the DEF's folder, so give every LEF by its full path, and
+# leave the placement blockages out, since they are no mask layer. The
+# names def_file, tech, lefs and the rest come from KLayout's -rd options.
 print(f"gds: reading {def_file}")
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_placement_blockages = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)

@@ -18,7 +18,6 @@ foreach {layer adjustment} [setting ROUTE_LAYER_ADJUSTMENTS] {
 
 # Route, and stop on any overflow
 progress "global routing"
-pin_access
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set routed [slack_summary $corners]

@@ -1,11 +1,9 @@
 # Layout picture of hmc
-#
-# Run by KLayout with these variables set by -rd: def_file, tech, lefs,
-# width and out_file.
 
 import pya
 
-# Read the DEF with the LEF abstracts
+# Read the DEF with the LEF abstracts. The names def_file, tech, lefs,
+# width and out_file come from KLayout's -rd options.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options

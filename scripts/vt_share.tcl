@@ -6,14 +6,7 @@ set odb [expr {[info exists ::env(VT_ODB)] ? $::env(VT_ODB) : "$build_dir/6_fina
 set limit [expr {[info exists ::env(VT_SLVT_LIMIT)] ? $::env(VT_SLVT_LIMIT) : 25}]
 puts "vt_share: $odb, SLVT limit $limit%"
 
-# Read every flavour's cells, so that any database opens
-read_lef [setting TECH_LEF]
-foreach flavour {L R SL} {
-  read_lef [setting LEF_DIR]/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro [setting MACROS] {
-  read_lef [setting LEF_DIR]/$macro.lef
-}
+# The database holds the cell libraries it was built with
 read_db $odb
 
 # Count the logic cells by flavour, leaving out macros, taps and fill
