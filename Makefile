@@ -17,15 +17,15 @@ SDC := constraints/func.sdc /opt/signoff/sdc.tcl
 
 # List the settings that each stage depends on, by value
 COMMON_SETTINGS := DESIGN_JSON PLATFORM_DIR LIB_DIR LEF_DIR TECH_LEF SITE MACROS VT_FLAVORS
-SYNTH_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter SYNTH_%,$(.VARIABLES)))
-FLOOR_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter FLOOR_%,$(.VARIABLES)) SCAN_SWAP PDN_M6_PITCH $(filter PDN_MESH_%,$(.VARIABLES)))
-PDN_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter PDN_%,$(.VARIABLES)) FLOOR_MACRO_HALO)
-GPLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter SCAN_%,$(.VARIABLES)) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
+SYNTH_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SYNTH_%,$(.VARIABLES))))
+FLOOR_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter FLOOR_%,$(.VARIABLES))) SCAN_SWAP PDN_M6_PITCH $(filter PDN_MESH_%,$(.VARIABLES)))
+PDN_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter PDN_%,$(.VARIABLES))) FLOOR_MACRO_HALO)
+GPLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SCAN_%,$(.VARIABLES))) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 PLACE_SETTINGS := $(sort $(COMMON_SETTINGS) PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
-REPORT_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter REPORT_%,$(.VARIABLES)))
+REPORT_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter REPORT_%,$(.VARIABLES))))
 REPAIR_SETTINGS := CORNERS REPAIR_DONT_USE REPAIR_DELAY_CELLS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS
-CTS_SETTINGS := $(sort $(COMMON_SETTINGS) $(REPAIR_SETTINGS) $(filter CTS_%,$(.VARIABLES)))
-GROUTE_SETTINGS := $(sort $(COMMON_SETTINGS) $(REPAIR_SETTINGS) $(filter ROUTE_%,$(.VARIABLES)))
+CTS_SETTINGS := $(sort $(COMMON_SETTINGS) $(REPAIR_SETTINGS) $(filter-out %_SETTINGS,$(filter CTS_%,$(.VARIABLES))))
+GROUTE_SETTINGS := $(sort $(COMMON_SETTINGS) $(REPAIR_SETTINGS) $(filter-out %_SETTINGS,$(filter ROUTE_%,$(.VARIABLES))))
 DROUTE_SETTINGS := $(sort $(COMMON_SETTINGS) FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 FINISH_SETTINGS := $(sort $(COMMON_SETTINGS) CORNERS FILL_CELLS)
 GDS_SETTINGS := $(sort $(COMMON_SETTINGS) GDS_ALLOW_EMPTY)
@@ -119,7 +119,7 @@ $(BUILD_DIR)/reports/place_timing.txt: $(STAMPS)/report
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_report.log | grep --line-buffered -E "^(==|corner|placement|global)|Error|ERROR" || true
 	@test $@ -nt $<
 
-.PHONY: cts groute route finish gds picture clocks vt final
+.PHONY: cts groute route finish gds picture clocks vt bumps final signoff
 cts: $(BUILD_DIR)/5_1_cts.odb
 groute: $(BUILD_DIR)/5_2_groute.odb
 route: $(BUILD_DIR)/5_3_route.odb
@@ -183,6 +183,28 @@ clocks: $(BUILD_DIR)/6_final.odb
 
 vt: $(BUILD_DIR)/6_final.odb
 	VT_ODB=$< $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep -v -E "^(\[INFO|OpenROAD|Features|This program|Components)" | tee $(BUILD_DIR)/reports/vt_share.txt
+
+# Derive the bump feed points for IR from the final database, and stop if
+# they differ from the committed sign-off file
+bumps: $(BUILD_DIR)/6_final.odb
+	BUMPS_ODB=$< BUMPS_OUT=$(BUILD_DIR)/reports/hmc.bumps.toml $(OPENROAD) scripts/bumps.tcl 2>&1 | grep -E "^bumps: [0-9]|Error|ERROR"
+	@cmp -s $(BUILD_DIR)/reports/hmc.bumps.toml signoff/hmc.bumps.toml || \
+	  { echo "bumps: signoff/hmc.bumps.toml is out of date; copy $(BUILD_DIR)/reports/hmc.bumps.toml over it"; exit 1; }
+
+# Rebuild to GDS, run the full sign-off and the own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_STEPS := final bumps scan-sim xcheck xcheck-netlist
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "== signoff run"; \
+	signoff run signoff/hmc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Check the floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/4_place.odb

@@ -117,3 +117,10 @@ ROUTE_THREADS      = 8
 FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 GDS_ALLOW_EMPTY = fakeram.*
 PICTURE_WIDTH   = 800
+
+# Bumps over the block, for IR: a square grid from the block's origin,
+# VDD and VSS alternating along rows and columns
+BUMP_PITCH      = 50
+BUMP_FIRST      = 25
+BUMP_PAD        = 16
+BUMP_POINT_STEP = 2

@@ -12,6 +12,20 @@ filler_placement [setting FILL_CELLS]
 global_connect
 check_placement -verbose
 
+# Stop on any supply pin left open
+set block [ord::get_db_block]
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  error "finish: $open_pins supply pins are not connected"
+}
+
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
 write_db $build_dir/6_final.odb
@@ -30,7 +44,6 @@ read_constraints [file join $project_dir constraints func.sdc]
 set summary [slack_summary $corners]
 
 # Count the cells and measure the utilization
-set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set counts [dict create]
 set cell_area 0.0

@@ -123,7 +123,44 @@ set lane_step [expr {($band_width - 4 * $cluster_width) / 5.0}]
 set band_bottom [expr {$margin + [snap [setting FLOOR_BOTTOM_BAND] $row_height]}]
 set stack_gap [setting FLOOR_STACK_GAP]
 set index_gap [setting FLOOR_INDEX_GAP]
-set bank_top [expr {$band_bottom + 2 * $bank_height + $stack_gap}]
+
+# Raise a macro row by row until its signal pins, which all lie on its left
+# edge on M4, sit on M4 tracks. Off the tracks the detailed router finds no
+# way into them (DRT-0255).
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin -> m4_step
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          return [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin on M4"
+}
+proc on_tracks {y master} {
+  set centre [expr {[dbu $y] + [pin_offset $master] - $::m4_origin}]
+  return [expr {$centre % $::m4_step == 0}]
+}
+proc align_to_tracks {y master} {
+  set y [expr {$::margin + [snap [expr {$y - $::margin}] $::row_height]}]
+  for {set step 0} {$step < 64} {incr step} {
+    if {[on_tracks $y $master]} {
+      return $y
+    }
+    set y [expr {$y + $::row_height}]
+  }
+  error "floorplan: no row puts the pins of [$master getName] on M4 tracks"
+}
+set band_bottom [align_to_tracks $band_bottom $bank_master]
+set bank_upper [align_to_tracks [expr {$band_bottom + $bank_height + $stack_gap}] $bank_master]
+set bank_top [expr {$bank_upper + $bank_height}]
 
 # The core M6 straps stop at the macros, so only the M8 mesh reaches the
 # M5 straps over a macro. Lift the index until one M8 pair of either net
@@ -135,10 +172,14 @@ set second_start [expr {$first_end + [setting PDN_MESH_SPACING]}]
 set index_bottom [expr {$margin + [snap [expr {$bank_top + $index_gap - $margin}] $row_height]}]
 while 1 {
   set phase [expr {fmod($index_bottom - $margin, $period)}]
-  if {$phase <= $first_end - 0.5 || $phase - $period >= $second_start + 0.5 - $index_height} {
+  if {($phase <= $first_end - 0.5 || $phase - $period >= $second_start + 0.5 - $index_height)
+      && [on_tracks $index_bottom $index_master]} {
     break
   }
   set index_bottom [expr {$index_bottom + $row_height}]
+  if {$index_bottom > $bank_top + $index_gap + 2 * $period} {
+    error "floorplan: no row for the index meets both the mesh and the M4 tracks"
+  }
 }
 
 # Place per lane a 2 x 2 bank cluster, left pair mirrored so that all pins
@@ -154,7 +195,7 @@ foreach inst $macros {
     set column [expr {$bank % 2}]
     set level [expr {$bank / 2}]
     set x [expr {$cluster_left + $column * ($bank_width + $channel)}]
-    set y [expr {$band_bottom + $level * ($bank_height + $stack_gap)}]
+    set y [expr {$level ? $bank_upper : $band_bottom}]
     set orient [expr {$column == 0 ? "MY" : "R0"}]
   } else {
     set x [expr {$cluster_left + ($cluster_width - $index_width) / 2}]
@@ -162,7 +203,9 @@ foreach inst $macros {
     set orient R0
   }
   set x [expr {$margin + [snap [expr {$x - $margin}] $site_width]}]
-  set y [expr {$margin + [snap [expr {$y - $margin}] $row_height]}]
+  if {![on_tracks $y [$inst getMaster]]} {
+    error "floorplan: $name has its pins off the M4 tracks"
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }

@@ -16,9 +16,16 @@ foreach {layer adjustment} [setting ROUTE_LAYER_ADJUSTMENTS] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, and stop on any overflow
+# Route, stop on any overflow, and keep the usage of each layer
 progress "global routing"
+utl::teeStringBegin
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+set lines [split [utl::teeStringEnd] "\n"]
+set first [lsearch -all $lines "*Final congestion report*"]
+set last [lsearch -start [lindex $first end] $lines "Total*"]
+set channel [open $reports/groute_usage.txt w]
+puts $channel [join [lrange $lines [lindex $first end] $last] "\n"]
+close $channel
 estimate_parasitics -global_routing
 set routed [slack_summary $corners]
 puts $routed

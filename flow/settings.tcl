@@ -134,3 +134,4 @@ proc slack_summary {corners} {
   }
   return [join $lines \n]
 }
+

@@ -1,4 +1,4 @@
-include = "signoff/hmc.limits.toml"
+include = ["signoff/hmc.limits.toml", "signoff/hmc.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -29,3 +29,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Clock-domain crossings, as the specification's Output FIFO, Registers and
+# Clocks and resets sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["enable_hclk_reg", "outputs[*].fifo.flush_flag_reg", "outputs[*].fifo.read_count[*]_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_count[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
+reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers and flush toggles (synthesis merged each count's top bit with its Gray code's), and the register handshake's request and acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_core.stage[*]_reg", "core_reset_hclk.stage[*]_reg", "core_reset_word.stage[*]_reg"]
+modes = ["func"]
+reason = "asynchronous core reset, released through a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["word_rst_n"]
+to = ["word_reset_core.stage[*]_reg", "word_reset_hclk.stage[*]_reg", "word_reset_word.stage[*]_reg"]
+modes = ["func"]
+reason = "asynchronous word reset, released through a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.request_write_reg", "regs.request_index[*]_reg"]
+to = ["regs.cap_flags[*]_reg", "regs.core_count[*]_reg", "regs.core_hold[*]_reg", "regs.frames[*]_reg", "regs.word_hold[*]_reg"]
+reason = "register access request, held in hclk until the acknowledge returns; the core and word sides take it only on their synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.core_hold[*]_reg", "regs.word_hold[*]_reg"]
+to = ["hrdata[*]_reg"]
+reason = "read data, held in its own domain from the acknowledge toggle on; hclk loads hrdata only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["outputs[*].fifo.entries[*].stored[*]_reg"]
+to = ["ol_data[*]_reg"]
+reason = "output FIFO words, written one entry ahead of the Gray write pointer that word_clk reads through its synchronizer"
