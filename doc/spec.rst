@@ -56,6 +56,35 @@ synchronizer flops are the only non-scan flops. Clock gates are ICG cells with
 ``SE`` on ``scan_en``. ``test_mode`` also holds every SRAM chip enable low, so
 that shifting writes nothing.
 
+Test mode with the functional clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If ``test_mode`` is raised while the functional clocks run and ``scan_en`` is
+0, the data path keeps running, but no frame or index entry is written to or
+read from a macro. A disabled macro keeps presenting its last read data (the
+simulation models hold it), and the event buffer passes that on in place of the
+stored word. You will see the following at the ports.
+
+* Frames that the builder read before ``test_mode`` rose, at most eight per
+  output lane, are delivered as stored.
+* The frames after them leave in stream order with the usual ``ol_valid`` and
+  ``ol_ready`` handshake, but their data is not the stored data. Frames that
+  were still in the banks when ``test_mode`` rose are therefore lost.
+* Events whose index entries had reached the prefetch queue before
+  ``test_mode`` rose keep their lengths. Every later event takes the start and
+  length of each part from the last entry that the index macro gave out, so
+  its length follows that entry and not the stored parts.
+* Frames of events taken while ``test_mode`` is high are not written, so these
+  events are not delivered as stored either.
+* The reset synchronizers pass their ports straight through, so ``mx_ready``
+  rises in the first ``core_clk`` cycle after ``core_rst_n`` rises, two cycles
+  earlier than in ``func``.
+
+After ``test_mode`` falls, the banks, the index and the frame accounting behind
+``FILL`` no longer agree, and after a scan shift every scan flop holds shifted
+data. You must therefore reset the core and word domains before traffic
+resumes.
+
 Ports
 -----
 

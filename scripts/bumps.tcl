@@ -72,6 +72,13 @@ for {set column 0} {$first + $column * $pitch < $die_width} {incr column} {
   }
 }
 
+# Stop on a rail that no bump feeds
+foreach name {VDD VSS} {
+  if {![llength [dict get $points $name]]} {
+    error "bumps: no bump feeds $name"
+  }
+}
+
 # Write the sources for sign-off's power and IR checks
 set channel [open $out w]
 puts $channel "# Bump feed points of hmc"

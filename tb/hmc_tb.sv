@@ -28,6 +28,7 @@ module hmc_tb;
   localparam int EVENT_LIMIT   = 56;
   localparam int FIFO_DEPTH    = 8;
   localparam int FLIGHT_FRAMES = 31;
+  localparam int PREFETCH_DEPTH = 24;
 
   // Hit-map tree nodes in coding order
   localparam int NODE_LOW  [15] = '{0, 0, 0, 0, 2, 4, 4, 6, 8, 8, 8, 10, 12, 12, 14};
@@ -47,6 +48,7 @@ module hmc_tb;
   localparam int READY_NONE    = 1;
   localparam int READY_RANDOM  = 2;
   localparam int READY_PATTERN = 3;
+  localparam int READY_BUDGET  = 4;
 
   // Clocks and resets
   logic core_clk   = 1'b0;
@@ -84,6 +86,7 @@ module hmc_tb;
   logic [31:0]  hrdata;
   logic         hready_forced = 1'b0;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   // A forced low hready stands for another slave's wait state
   assign hready = hready_forced ? 1'b0 : hreadyout;
@@ -117,7 +120,7 @@ module hmc_tb;
     .hresp      (hresp),
     .hrdata     (hrdata),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (16'h0000),
     .scan_out   (scan_out)
   );
@@ -646,6 +649,8 @@ module hmc_tb;
   // Release watch after a core reset
   bit         ready_watch = 1'b0;
   int         ready_watch_edges = 0;
+  int         ready_earliest = 3;
+  int         ready_latest = 8;
   int         release_edges = 3;
 
   // Intake figure
@@ -724,14 +729,14 @@ module hmc_tb;
       if (ready_watch) begin
         ready_watch_edges++;
         if (seen_ready) begin
-          if (ready_watch_edges < 3) begin
+          if (ready_watch_edges < ready_earliest) begin
             fail($sformatf("mx_ready high %0d edges after core_rst_n rose", ready_watch_edges));
           end else begin
             note($sformatf("core reset: mx_ready rose at edge %0d after release", ready_watch_edges));
           end
           ready_watch = 1'b0;
-        end else if (ready_watch_edges > 8) begin
-          fail("mx_ready still low 8 edges after core reset");
+        end else if (ready_watch_edges > ready_latest) begin
+          fail($sformatf("mx_ready still low %0d edges after core reset", ready_latest));
           ready_watch = 1'b0;
         end
       end
@@ -773,6 +778,7 @@ module hmc_tb;
   int           ready_mode = READY_ALL;
   int           ready_percent = 100;
   int           lane_pattern[4];
+  int           lane_budget[4];
   logic [3:0]   seen_valid = '0;
   logic [255:0] seen_data = '0;
   logic [3:0]   check_stalled = '0;
@@ -793,6 +799,8 @@ module hmc_tb;
   bit           lost = 1'b0;
   longint       frames_moved = 0;
   longint       frames_checked = 0;
+  bit           capture = 1'b0;
+  bit [63:0]    capture_q[4][$];
   longint       events_checked = 0;
   longint       next_report = 500;
 
@@ -829,6 +837,7 @@ module hmc_tb;
       READY_ALL: return 1'b1;
       READY_NONE: return 1'b0;
       READY_RANDOM: return $urandom_range(99) < ready_percent;
+      READY_BUDGET: return lane_budget[lane] > 0;
       default: return pattern_bit(lane_pattern[lane], word_cycle + lane);
     endcase
   endfunction
@@ -877,7 +886,14 @@ module hmc_tb;
       moved = seen_valid & ol_ready;
       for (int i = 0; i < 4; i++) begin
         if (moved[i]) begin
-          rx_q[i].push_back(seen_data[64 * i +: 64]);
+          if (capture) begin
+            capture_q[i].push_back(seen_data[64 * i +: 64]);
+          end else begin
+            rx_q[i].push_back(seen_data[64 * i +: 64]);
+          end
+          if (ready_mode == READY_BUDGET) begin
+            lane_budget[i]--;
+          end
           cnt_frames[i]++;
           frames_moved++;
         end
@@ -2497,6 +2513,228 @@ module hmc_tb;
     check_counters("registers end");
   endtask
 
+  // Hold events in the banks and the index, then drain them in test mode.
+  // With the output stalled the builder holds events 0 and 1, the prefetch
+  // queue the next 24 and the index macro the rest. Finishing event 0 moves
+  // event 26 from the macro into the prefetch queue, so that entry is the
+  // macro's last output when test_mode rises.
+  task automatic test_testmode();
+    int held_events;
+    int repeated;
+    int first_frames;
+    int stored_total;
+    int expected_total;
+    int delivered;
+    int stranded;
+    int differ;
+    int as_stored;
+    int first_as_stored;
+    int quiet;
+    int waited;
+    int lane;
+    longint moved_start;
+    longint moved_last;
+    bit [63:0] stored[$];
+    bit [63:0] seen[$];
+
+    held_events = 50;
+    repeated = PREFETCH_DEPTH + 2;
+    ready_mode = READY_NONE;
+    gap_percent = 0;
+    hold_offers = 1'b0;
+    capture = 1'b1;
+    moved_start = frames_moved;
+
+    // Fill the banks and the index with the output stalled. Events 0 and 1
+    // are longer than the 32 frames the FIFOs take, so the builder stops
+    // inside them. Event 26 has shorter parts than every later event, so an
+    // index read in test mode shows in the number of frames delivered.
+    note($sformatf("testmode: %0d events of full cores with the output stalled", held_events));
+    for (int n = 0; n < held_events; n++) begin
+      if (n < 2) begin
+        push_event(6, KIND_FULL, 0);
+      end else if (n == repeated) begin
+        push_event(1, KIND_FULL, 0);
+      end else begin
+        push_event($urandom_range(2, 5), KIND_FULL, 0);
+      end
+    end
+    for (waited = 0; waited < 5000 && (offer_q.size() > 0 || current_valid); waited++) begin
+      @(posedge core_clk);
+    end
+    if (offer_q.size() > 0 || current_valid) begin
+      fail("testmode: the intake stopped before every event was taken");
+      stop_run();
+    end
+    wait_core(300);
+    if (expq.size() != held_events || frames_moved != moved_start) begin
+      fail($sformatf("testmode: %0d events held and %0d frames delivered with the output stalled", expq.size(),
+                     frames_moved - moved_start));
+      stop_run();
+    end
+
+    // Let the lanes take just enough for the builder to finish event 0
+    first_frames = expq[0].frames.size();
+    for (int n = 0; n < first_frames - 4 * FIFO_DEPTH; n++) begin
+      lane_budget[(stream_lane + n) % 4]++;
+    end
+    ready_mode = READY_BUDGET;
+    for (waited = 0; waited < 200 && lane_budget.sum() > 0; waited++) begin
+      @(posedge word_clk);
+    end
+    ready_mode = READY_NONE;
+    if (lane_budget.sum() > 0) begin
+      fail("testmode: the lanes did not deliver the start of event 0");
+      stop_run();
+    end
+    wait_core(200);
+    note($sformatf("testmode: event 0 read whole (%0d frames), event %0d's entry last out of the index macro",
+                   first_frames, repeated));
+
+    // Raise test_mode and drain
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    note("testmode: test_mode high, receivers ready");
+    wait_core(20);
+    ready_mode = READY_ALL;
+
+    foreach (expq[j]) begin
+      foreach (expq[j].frames[i]) begin
+        stored.push_back(expq[j].frames[i]);
+      end
+    end
+    stored_total = stored.size();
+    expected_total = 0;
+    foreach (expq[j]) begin
+      expected_total += expq[(j <= repeated) ? j : repeated].frames.size();
+    end
+
+    // Stop at 200 quiet word cycles. A stall or a runaway output ends this
+    // phase, not the run.
+    quiet = 0;
+    moved_last = frames_moved;
+    for (waited = 0; waited < 4000 && quiet < 200; waited++) begin
+      @(posedge word_clk);
+      if (frames_moved != moved_last) begin
+        moved_last = frames_moved;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (frames_moved - moved_start > stored_total + 256) begin
+        break;
+      end
+    end
+    if (quiet < 200) begin
+      fail($sformatf("testmode: lanes still busy after %0d word cycles, %0d frames delivered", waited,
+                     frames_moved - moved_start));
+    end
+
+    // Put the captured frames in stream order
+    lane = stream_lane;
+    while (capture_q[lane].size() > 0) begin
+      seen.push_back(capture_q[lane].pop_front());
+      lane = (lane + 1) % 4;
+    end
+    stranded = 0;
+    for (int i = 0; i < 4; i++) begin
+      stranded += capture_q[i].size();
+      capture_q[i].delete();
+    end
+    capture = 1'b0;
+    delivered = seen.size() + stranded;
+    note($sformatf("testmode: %0d frames delivered, %0d stored", delivered, stored_total));
+
+    // Check event 0, which was read before test_mode rose
+    differ = 0;
+    for (int n = 0; n < first_frames; n++) begin
+      if (n >= seen.size() || seen[n] != stored[n]) begin
+        differ++;
+      end
+    end
+    if (differ > 0) begin
+      fail($sformatf("testmode: %0d of the %0d frames read before test_mode rose are not as stored", differ,
+                     first_frames));
+    end else begin
+      note($sformatf("testmode: the %0d frames read before test_mode rose are as stored", first_frames));
+    end
+
+    // Check that no later frame came out of a bank
+    as_stored = 0;
+    first_as_stored = -1;
+    for (int n = first_frames; n < seen.size() && n < stored_total; n++) begin
+      if (seen[n] == stored[n]) begin
+        as_stored++;
+        if (first_as_stored < 0) begin
+          first_as_stored = n;
+        end
+      end
+    end
+    if (as_stored > 0) begin
+      fail($sformatf("testmode: %0d frames after event 0 delivered as stored, first at stream frame %0d (%016x)",
+                     as_stored, first_as_stored, seen[first_as_stored]));
+    end else begin
+      note("testmode: no frame after event 0 is delivered as stored");
+    end
+
+    // Check that the events after the prefetch queue repeat the entry of event 26
+    if (delivered != expected_total) begin
+      fail($sformatf("testmode: %0d frames delivered, expected %0d with the parts of event %0d for events %0d to %0d",
+                     delivered, expected_total, repeated, repeated + 1, held_events - 1));
+    end else begin
+      note($sformatf("testmode: events %0d to %0d took the parts of event %0d, %0d frames in all", repeated + 1,
+                     held_events - 1, repeated, expected_total));
+    end
+    expq.delete();
+
+    // Release a core reset with test_mode high
+    note("testmode: core reset with test_mode high");
+    ready_earliest = 2;
+    ready_latest = 2;
+    @(negedge core_clk);
+    core_reset_assert();
+    repeat (6) @(posedge hclk);
+    core_reset_release();
+    for (waited = 0; waited < 20 && ready_watch; waited++) begin
+      @(posedge core_clk);
+    end
+    ready_earliest = 3;
+    ready_latest = 8;
+    wait_core(20);
+
+    // Lower test_mode and reset both domains
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    note("testmode: test_mode low, core and word resets");
+    wait_core(20);
+    @(negedge core_clk);
+    core_reset_assert();
+    repeat (6) @(posedge hclk);
+    core_reset_release();
+    repeat (6) @(posedge hclk);
+    expect_status(32'h0, "after core reset");
+    word_reset_pulse(6);
+    repeat (6) @(posedge hclk);
+    expect_status(32'h0, "after word reset");
+
+    // Send fresh events through the banks and the index
+    note("testmode: fresh events, output stalled and then random");
+    ready_mode = READY_NONE;
+    push_event(6, KIND_FULL, 0);
+    for (int n = 0; n < 40; n++) begin
+      push_event(1, KIND_SPARSE, 0);
+    end
+    for (int n = 0; n < 10; n++) begin
+      push_random_event(0);
+    end
+    wait_ns(400.0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    wait_drain("testmode");
+    ready_mode = READY_ALL;
+    check_counters("testmode");
+  endtask
+
   // Main
 
   string test_name;
@@ -2517,6 +2755,7 @@ module hmc_tb;
       lane_alloc_total[lane] = 0;
       cnt_frames[lane] = 0;
       lane_pattern[lane] = 0;
+      lane_budget[lane] = 0;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_half_ns = period_ns / 2.0;
@@ -2538,6 +2777,7 @@ module hmc_tb;
       "limits": test_limits();
       "resets": test_resets();
       "registers": test_registers();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
