@@ -231,7 +231,7 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 test-function:
-	signoff run signoff/hmc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/6_final.* $(STAMPS) $(BUILD_DIR)/reports

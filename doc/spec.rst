@@ -650,6 +650,15 @@ are its M9 straps. IR is analysed with sources at the chip's bump positions
 over the block and with 1.6 mW per 256x64 macro and 0.4 mW per 64x28 macro.
 The limit is 3% of the supply on each rail.
 
+The bumps are taken on a 50 um square grid whose first bump sits at (25, 25) um
+from the block's origin, with VDD and VSS alternating along every row and
+column. That gives 8 VDD and 7 VSS bumps over the block. Each bump is a 16 um
+pad, and it feeds its rail on the M9 strap of that net nearest its centre, at
+points 2 um apart over the pad's height. ``make bumps`` derives these points
+from the final database and stops if they differ from the sign-off
+configuration's copy. If the chip's bump map places the block differently, the
+grid settings in ``flow/config.mk`` must follow it.
+
 Simulation models
 -----------------
 
@@ -659,3 +668,11 @@ is an empty stub. The project's own behavioural models (``tb/models/fakeram_256x
 and ``tb/models/fakeram7_64x28.v``) stand in for the macros in RTL and netlist
 simulation only. They write the word as given, and keep the last read data
 while the macro is disabled.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``df02496``, the last commit that changed
+``rtl/``. From freeze on, CI runs the sign-off command's coverage check beside
+the bench and mutants. An RTL change after freeze needs a reason from a
+report, a review or a failing test, and that reason is recorded in ``runs/``.
