@@ -103,15 +103,16 @@ CTS_BUFFER           = BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER       = M5
 CTS_SETUP_MARGIN     = 10
-CTS_HOLD_MARGIN      = 20
+CTS_HOLD_MARGIN      = 8
 
-# Routing. M1 carries the rails and every cell pin, so global routing keeps
-# most of its tracks free for pin access.
-ROUTE_LAYER_ADJUSTMENTS = M1 0.9 M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# Routing. M1 carries the rails and every cell pin, so signals start on M2.
+ROUTE_SIGNAL_LAYERS = M2-M7
+ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 ROUTE_SETUP_MARGIN = 10
-ROUTE_HOLD_MARGIN  = 15
+ROUTE_HOLD_MARGIN  = 8
 ROUTE_SETUP_LIMIT  = -50
-ROUTE_THREADS      = 8
+ROUTE_END_ITERATION = 64
+ROUTE_THREADS      = 12
 
 # Final views
 FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

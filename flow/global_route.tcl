@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set corners [setting CORNERS]
 open_stage $build_dir/5_1_cts.odb $corners
-set_routing_layers -signal [setting FLOOR_SIGNAL_LAYERS] -clock [setting FLOOR_CLOCK_LAYERS]
+set_routing_layers -signal [setting ROUTE_SIGNAL_LAYERS] -clock [setting FLOOR_CLOCK_LAYERS]
 set ::clock_tree_built 1
 read_constraints [file join $project_dir constraints func.sdc]
 set_dont_use [setting REPAIR_DONT_USE]

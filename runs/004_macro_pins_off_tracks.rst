@@ -2,8 +2,8 @@ Run 004: detailed routing stopped at SRAM pins
 ===============================================
 
 The clock tree, global routing and detailed routing stages were first run
-from the committed stage scripts outside make, in a scratch folder, on the
-placed database of run 002. The tree and global routing completed: after the
+outside make, from scratch copies of the stage scripts of commit 659c5e1, on
+the placed database of run 002. The tree and global routing completed: after the
 tree and repair, setup WNS at SS was +9.4 ps, hold WNS +29 ps at SS and
 +12 ps at FF, and global routing had no overflow. Detailed routing then
 stopped in its first iteration, four times in a row, at 20% of the design:

@@ -45,3 +45,21 @@ record of each run is in this folder under the run's number.
      -
      -
      -
+   * - 004
+     - 659c5e1
+     - detailed routing, stopped (scratch copies of the stage scripts, outside make)
+     - +9.4 after the tree
+     -
+     - +29 SS, +12 FF
+     - 0
+     - stopped by DRT-0255
+     -
+   * - 005
+     - 578eb2f
+     - detailed routing, not finished
+     - -8.7 at global routing
+     - -18.1
+     - +32.2 SS, +15.0 FF
+     - 0
+     - 27,930 markers after the first iteration
+     - 92,176 instances

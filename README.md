@@ -10,28 +10,31 @@ register slave on a 250 MHz fabric clock.
 
 ![Placed layout](runs/002_placement.png)
 
-The design is not signed off. The layout has been taken to detailed placement;
-clock trees, routing, GDS and the full sign-off run are open.
+The design is not signed off. RTL is frozen at commit df02496. The layout has
+been taken through clock trees and global routing from make; detailed routing
+has not yet run to the end, so the GDS and the full sign-off run are open.
 
 ## Targets
 
-Figures come from the runs named in the last column: runs 001 and 002 at
-commit 2db4f83, whose records are in `runs/`, and the bench figures from the
-sign-off command's bench check at commit 0672f6d.
+Figures come from the runs named in the last column, whose records are in
+`runs/`: runs 001 and 002 at commit 2db4f83, run 005 at commit 578eb2f, and
+the bench, coverage and mutant figures from the sign-off command's function
+checks at commit a92c14a.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | -14.2 ps at placement, -24.6 ps with global-route parasitics | run 002 |
-| Trial bar on placed setup | WNS at least -45 ps | -14.2 ps | run 002 |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | -8.7 ps (TNS -18.1 ps) at global routing, flow estimate; extracted timing not yet run | run 005 |
+| Hold at SS and FF | WNS at least 0 | +32.2 ps at SS, +15.0 ps at FF at global routing, flow estimate | run 005 |
 | Late-kit wire capacitance on setup | margin to be kept | -26.7 ps on the worst path (estimate) | run 002 |
-| Hold at SS and FF | WNS at least 0 | not measured yet | |
-| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized | run 001 |
+| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized; 92,176 instances at global routing (taps included), 16,415 of them hold delay cells | runs 001, 005 |
 | Starting utilization | 52% | 52.0% (55.0% after scan swap) | run 002 |
-| SLVT share | at most 25% of cells | 0% (no SLVT mapped) | run 001 |
+| SLVT share | at most 25% of cells | 0% (the flow loads LVT and RVT only) | run 005 |
 | Static IR drop per rail | at most 3% | not measured yet | |
 | Intake rate | at least 1.0 core per cycle | 1.0 | bench `test=workload` |
 | Drain rate | at least 256 bits per word cycle | 256 | bench `test=workload` |
 | Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops, shift simulation passes | run 002 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | passes (99.85% of lines, 99.29% of branches before the test-mode run) | sign-off `coverage` |
 | Late-kit ECO | no banned cell, at most 5% of instances | not started | |
 
 ## Closed and open
@@ -41,24 +44,31 @@ Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review
   table (`doc/design_review.rst`)
 - reference model and decoder (`model/`) with 35 tests
-- RTL of every unit at full size, four lanes, with scan ports
-- self-checking top-level bench of ten runs: the sign-off command's `design`
-  and `bench` checks pass, and coverage reaches 99.85% of lines and 99.29% of
-  branches (not yet part of CI, which takes it from RTL freeze on)
-- constraints for modes `func` and `shift`, and the flow through detailed
-  placement with scan swap and stitching, checked by `make check`
+- RTL of every unit at full size, four lanes, with scan ports; frozen at
+  commit df02496
+- self-checking top-level bench of eleven runs, one of them in test mode: the
+  sign-off command's `design`, `bench`, `coverage` and `mutants` checks pass
+  and run in CI
+- constraints for modes `func` and `shift`, the crossings listed with their
+  schemes (the `crossings` check passes on the placed database), and the bump
+  feed points for IR (`signoff/hmc.bumps.toml`, made by `make bumps`)
+- the flow through global routing from make, with scan swap and stitching,
+  clock trees and timing repair at SS and FF, checked by `make check`
 - own checks: `make scan-sim` shifts patterns through all 16 chains of the
   placed netlist, `make xcheck` and `make xcheck-netlist` find no unknown
-  control output after reset
+  control output after reset; the clock, threshold-voltage and bump scripts
+  stop on a database without a tree, with too much SLVT, or without straps
 
 Open:
 
-- mutants: 25 of 30 caught over all modules, against 26 needed, and 19 of 20
-  in control logic; listed in `signoff/pending` with the survivors' causes
-- clock trees, routing, GDS and final views: the stages are written
-  (`make cts groute route finish gds`) but not yet run to the end
-- the full sign-off run, with hold, power, IR drop, DRC and LVS
-- RTL freeze
+- detailed routing: the first iteration took 73 minutes and left 27,930
+  markers, most on M2 (run 005); hold repair after the tree adds 16,415
+  delay cells, mostly on scan paths, which crowd the routing
+- GDS, final views and the layout picture of the routed block
+- the full sign-off run on the routed database, with extracted timing in both
+  modes, gate-level simulation, equivalence, power, IR drop, DRC and LVS
+- the clock report, threshold-voltage share, scan simulation and four-state
+  simulation on the final netlist
 - the late-kit ECO
 
 ## Build and test
@@ -73,12 +83,19 @@ The test command, which CI runs:
     make test
 
 It runs the model tests, `signoff run signoff/hmc.toml --only
-lock,design,bench,mutants`, and the flow through global placement with the
-floorplan and scan check and `signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants`, and the flow through global placement
+with the floorplan and scan check and `signoff run --early` on the placed
+database.
 
-Flow stages, each saving a database under `build/hmc/`:
+Flow stages, each saving a database under `build/hmc/` and rerun only when
+the content of its inputs or settings changes:
 
     make synth floorplan pdn gplace place report check
+    make cts groute route finish gds picture clocks vt
+
+`make signoff` rebuilds everything to GDS, checks the bump feed points, runs
+the project's own simulations and then the full `signoff run
+signoff/hmc.toml`, and fails at the end if any step failed. It takes hours.
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
