@@ -608,8 +608,9 @@ whenever its queue is full, so two entries per bank suffice.
 Floorplan
 ---------
 
-The outline is about 3:2. Signals route on M1 to M7, and M8 and M9 carry
-power. The process monitor keep-out takes the bottom-right corner, W/6 + 5 um
+The outline is about 3:2. Signals may use M1 to M7, and M8 and M9 carry
+power. The flow starts signal routing on M2, because M1 holds the rails and
+every cell pin. The process monitor keep-out takes the bottom-right corner, W/6 + 5 um
 wide and H/4 + 5 um tall, with no cells, macros or routing below M5.
 
 .. list-table::

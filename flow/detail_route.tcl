@@ -9,9 +9,7 @@ set reports $build_dir/reports
 
 # Route
 progress "detailed routing"
-regexp {(M\d+)-(M\d+)} [setting ROUTE_SIGNAL_LAYERS] -> bottom top
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter [setting ROUTE_END_ITERATION] -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter [setting ROUTE_END_ITERATION] -verbose 1
 
 # Count the router's markers, which are all in its last report
 set violations 0

@@ -63,3 +63,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 27,930 markers after the first iteration
      - 92,176 instances
+   * - 006
+     - 96b1e9c
+     - detailed routing, iteration 1 (M2 to M7, 8 ps hold margin)
+     - -19.6 at global routing
+     - -25.4
+     - +18.1 SS, +1.9 FF
+     - 0
+     - 26,610 markers after the first iteration
+     - 85,819 instances

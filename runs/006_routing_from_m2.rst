@@ -1,0 +1,103 @@
+Run 006: routing from M2 with an 8 ps hold margin
+==================================================
+
+The flow was run from make at commit ``96b1e9c`` with the changes that run 005
+called for: signals start on M2, the hold margin after the tree and after
+global routing is 8 ps, the router runs on 12 threads, and the first full
+pass stops after the router's iterations 0 and 1. The clock-tree database was
+copied from the trial of run 005, which ran the same script on the same placed
+database with the same settings, and its stamp was then brought up to date so
+that make went on from it.
+
+The first start of detailed routing stopped at once, because this OpenROAD
+no longer takes the layers as options of ``detailed_route``:
+
+.. code-block:: text
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now takes its layers from ``set_routing_layers`` alone.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M1                   0             0            0.00%             0 /  0 /  0
+   M2              456892        198747           43.50%             0 /  0 /  0
+   Total          4690071        996412           21.25%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS setup WNS (ps)
+     - SS setup TNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+   * - after the tree, 8 ps margin
+     - +10.1
+     - 0.0
+     - 11.0
+     - 1.8
+   * - global routing, before repair
+     - -52.8
+     - -1,352.3
+     - 4.2
+     - -9.3
+   * - global routing, after repair
+     - -19.6
+     - -25.4
+     - 18.1
+     - 1.9
+
+The design has 85,819 instances at global routing, 10,093 of them HB4 delay
+cells, against 92,176 and 16,415 in run 005. Setup after repair is 11 ps worse than in run 005 (-8.7 ps), and FF hold ends
+at +1.9 ps, under the 8 ps margin, so the flow's estimate leaves hold with
+little room before extraction.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 005 (M1 to M7, 20 ps margin, 8 threads)
+     - Run 006 (M2 to M7, 8 ps margin, 12 threads)
+   * - Pin access and preparation
+     - 25 min
+     - 10 min
+   * - Iteration 0
+     - 73 min
+     - 40 min
+   * - Markers after iteration 0
+     - 27,930
+     - 26,610
+   * - Markers on M1 and V1
+     - 1,480
+     - 50
+   * - Vias
+     - 919,447
+     - 885,925
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26610.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing       35    559      0   1456      0    674      0    199
+   Recheck             15   5194      0   3236      0    817      0    128
+   Short                0   1621     68    614     28    446     27    163
+   eolKeepOut           0   7347      0    689      0    875      0     55
+
+The markers on M1 are gone and the first iteration is almost twice as fast,
+but the total is nearly the same: M2 carries most of them (7,347 end-of-line
+keep-out markers and 1,621 shorts). An iteration limit of 1 runs iterations
+0 and 1, not 0 alone, so the pass went on into iteration 1.
+
+Not reached in this run: the end of detailed routing, finishing, GDS, the
+routed layout picture, the clock and threshold-voltage reports, the scan and
+four-state simulations on the final netlist, and the sign-off checks that
+need the routed layout. The M2 markers are the next thing to read in the
+router's report, by place, before the next pass.

@@ -11,24 +11,25 @@ register slave on a 250 MHz fabric clock.
 ![Placed layout](runs/002_placement.png)
 
 The design is not signed off. RTL is frozen at commit df02496. The layout has
-been taken through clock trees and global routing from make; detailed routing
-has not yet run to the end, so the GDS and the full sign-off run are open.
+been taken through clock trees and global routing from make with no overflow,
+and into the second iteration of detailed routing; the routed database, GDS
+and the full sign-off run are open.
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
-`runs/`: runs 001 and 002 at commit 2db4f83, run 005 at commit 578eb2f, and
-the bench, coverage and mutant figures from the sign-off command's function
-checks at commit a92c14a.
+`runs/`: runs 001 and 002 at commit 2db4f83, run 005 at commit 578eb2f, run
+006 at commit 96b1e9c, and the bench, coverage and mutant figures from the
+sign-off command's function checks at commit a92c14a.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | -8.7 ps (TNS -18.1 ps) at global routing, flow estimate; extracted timing not yet run | run 005 |
-| Hold at SS and FF | WNS at least 0 | +32.2 ps at SS, +15.0 ps at FF at global routing, flow estimate | run 005 |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | -19.6 ps (TNS -25.4 ps) at global routing, flow estimate; extracted timing not yet run | run 006 |
+| Hold at SS and FF | WNS at least 0 | +18.1 ps at SS, +1.9 ps at FF at global routing, flow estimate | run 006 |
 | Late-kit wire capacitance on setup | margin to be kept | -26.7 ps on the worst path (estimate) | run 002 |
-| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized; 92,176 instances at global routing (taps included), 16,415 of them hold delay cells | runs 001, 005 |
+| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized; 85,819 instances at global routing (taps included), 10,093 of them hold delay cells | runs 001, 006 |
 | Starting utilization | 52% | 52.0% (55.0% after scan swap) | run 002 |
-| SLVT share | at most 25% of cells | 0% (the flow loads LVT and RVT only) | run 005 |
+| SLVT share | at most 25% of cells | 0% (the flow loads LVT and RVT only) | run 006 |
 | Static IR drop per rail | at most 3% | not measured yet | |
 | Intake rate | at least 1.0 core per cycle | 1.0 | bench `test=workload` |
 | Drain rate | at least 256 bits per word cycle | 256 | bench `test=workload` |
@@ -53,7 +54,8 @@ Closed:
   schemes (the `crossings` check passes on the placed database), and the bump
   feed points for IR (`signoff/hmc.bumps.toml`, made by `make bumps`)
 - the flow through global routing from make, with scan swap and stitching,
-  clock trees and timing repair at SS and FF, checked by `make check`
+  clock trees and timing repair at SS and FF, checked by `make check`, and
+  the macros' pins on M4 tracks (run 004)
 - own checks: `make scan-sim` shifts patterns through all 16 chains of the
   placed netlist, `make xcheck` and `make xcheck-netlist` find no unknown
   control output after reset; the clock, threshold-voltage and bump scripts
@@ -61,9 +63,9 @@ Closed:
 
 Open:
 
-- detailed routing: the first iteration took 73 minutes and left 27,930
-  markers, most on M2 (run 005); hold repair after the tree adds 16,415
-  delay cells, mostly on scan paths, which crowd the routing
+- detailed routing: from M2 with an 8 ps hold margin, the first iteration
+  took 40 minutes and left 26,610 markers, most of them on M2 (run 006); the
+  routed database has not been written yet
 - GDS, final views and the layout picture of the routed block
 - the full sign-off run on the routed database, with extracted timing in both
   modes, gate-level simulation, equivalence, power, IR drop, DRC and LVS
