@@ -111,9 +111,9 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 ROUTE_SETUP_MARGIN = 10
 ROUTE_HOLD_MARGIN  = 8
 ROUTE_SETUP_LIMIT  = -50
-# The first full pass stops after the router's iterations 0 and 1, so that
+# The first full pass stops after the router's iteration 0, so that
 # sign-off can show every class of miss on a routed database soon
-ROUTE_END_ITERATION = 1
+ROUTE_END_ITERATION = 0
 ROUTE_THREADS      = 12
 
 # Final views

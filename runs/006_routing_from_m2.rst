@@ -4,7 +4,7 @@ Run 006: routing from M2 with an 8 ps hold margin
 The flow was run from make at commit ``96b1e9c`` with the changes that run 005
 called for: signals start on M2, the hold margin after the tree and after
 global routing is 8 ps, the router runs on 12 threads, and the first full
-pass stops after the router's iterations 0 and 1. The clock-tree database was
+pass stops after a set number of router iterations. The clock-tree database was
 copied from the trial of run 005, which ran the same script on the same placed
 database with the same settings, and its stamp was then brought up to date so
 that make went on from it.
@@ -94,7 +94,11 @@ Detailed routing
 The markers on M1 are gone and the first iteration is almost twice as fast,
 but the total is nearly the same: M2 carries most of them (7,347 end-of-line
 keep-out markers and 1,621 shorts). An iteration limit of 1 runs iterations
-0 and 1, not 0 alone, so the pass went on into iteration 1.
+0 and 1, not 0 alone, so the pass went on into iteration 1, which covered a
+tenth of the die in 9 minutes. At that rate it would have ended after the
+session, so it was stopped, and the pass was started again from the global
+routing database with a limit of 0, to write a routed database with the
+markers of iteration 0.
 
 Not reached in this run: the end of detailed routing, finishing, GDS, the
 routed layout picture, the clock and threshold-voltage reports, the scan and

@@ -65,7 +65,7 @@ record of each run is in this folder under the run's number.
      - 92,176 instances
    * - 006
      - 96b1e9c
-     - detailed routing, iteration 1 (M2 to M7, 8 ps hold margin)
+     - detailed routing, iteration 0 (M2 to M7, 8 ps hold margin)
      - -19.6 at global routing
      - -25.4
      - +18.1 SS, +1.9 FF

@@ -12,7 +12,7 @@ register slave on a 250 MHz fabric clock.
 
 The design is not signed off. RTL is frozen at commit df02496. The layout has
 been taken through clock trees and global routing from make with no overflow,
-and into the second iteration of detailed routing; the routed database, GDS
+and through a first iteration of detailed routing; the routed database, GDS
 and the full sign-off run are open.
 
 ## Targets
@@ -20,7 +20,7 @@ and the full sign-off run are open.
 Figures come from the runs named in the last column, whose records are in
 `runs/`: runs 001 and 002 at commit 2db4f83, run 005 at commit 578eb2f, run
 006 at commit 96b1e9c, and the bench, coverage and mutant figures from the
-sign-off command's function checks at commit a92c14a.
+sign-off command's function checks at commit 10601df.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ sign-off command's function checks at commit a92c14a.
 | Drain rate | at least 256 bits per word cycle | 256 | bench `test=workload` |
 | Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops, shift simulation passes | run 002 |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | passes (99.85% of lines, 99.29% of branches before the test-mode run) | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off `coverage` |
 | Late-kit ECO | no banned cell, at most 5% of instances | not started | |
 
 ## Closed and open
