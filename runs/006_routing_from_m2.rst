@@ -105,3 +105,7 @@ routed layout picture, the clock and threshold-voltage reports, the scan and
 four-state simulations on the final netlist, and the sign-off checks that
 need the routed layout. The M2 markers are the next thing to read in the
 router's report, by place, before the next pass.
+
+The restarted pass wrote the routed database with the 26,610 markers of
+iteration 0 and no antenna violation (``route: 26610 router violations, 0
+antenna violations``). Finishing had started when the session ended.
