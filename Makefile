@@ -38,10 +38,12 @@ KIT_GDS := $(foreach flavour,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Rewrite a stage's stamp only when the content of its inputs or the value of
-# its settings changed, so that make reruns a stage on content, not on dates
+# its settings changed, so that make reruns a stage on content, not on dates.
+# Paths inside the build folder are hashed without it, so that a build folder
+# keeps its stamps when it is moved.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } | sha256sum > $@.new
+	@{ sha256sum $(1) | sed 's|  $(BUILD_DIR)/|  |'; $(foreach name,$(2),echo '$(name)=$($(name))';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 

@@ -116,8 +116,9 @@ ROUTE_SETUP_LIMIT  = -50
 ROUTE_END_ITERATION = 0
 ROUTE_THREADS      = 12
 
-# Final views
-FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Final views. The placer fills each gap with fill of its neighbours' Vt, so
+# both flavours in use need their fill cells (DPL-0050 otherwise).
+FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 GDS_ALLOW_EMPTY = fakeram.*
 PICTURE_WIDTH   = 800
 

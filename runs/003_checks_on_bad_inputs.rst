@@ -36,3 +36,25 @@ netlist check cannot be purely four-state, because gate simulation keeps some
 unknowns that the logic resolves (a flop whose reset value is reached through
 two gates that both see its own unknown output). It therefore starts every
 flop at 0, at 1 and at random, and compares each run with the RTL.
+
+Later checks
+------------
+
+Three checks written after this run were seen to fail in the same way, each on
+a damaged copy of a database in a scratch folder, at commit ``578eb2f``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damaged input
+     - Result
+   * - ``make vt`` (``scripts/vt_share.tcl``)
+     - the placed database with a third of its cells swapped to their SLVT twins
+     - ``vt_share: FAIL, SLVT is 33.33% of 66881 cells, over the limit of 25%``, exit 1
+   * - ``make clocks`` (``scripts/clock_report.tcl``)
+     - the placed database, which has no clock tree
+     - ``FAIL  core_clk drives 6491 registers with no tree between`` (and the same for ``word_clk`` and ``hclk``), ``clock_report: no built tree``, exit 1
+   * - ``make bumps`` (``scripts/bumps.tcl``)
+     - the power-grid database with the VSS straps on M9 deleted
+     - ``Error: bumps.tcl, 39 bumps: net VSS has no M9 strap``, exit 1

@@ -109,3 +109,53 @@ router's report, by place, before the next pass.
 The restarted pass wrote the routed database with the 26,610 markers of
 iteration 0 and no antenna violation (``route: 26610 router violations, 0
 antenna violations``). Finishing had started when the session ended.
+
+Finishing the database of iteration 0
+-------------------------------------
+
+Finishing stopped at fill, at commit ``a0522ec``:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The resizer had swapped cells to RVT, and the filler placer fills each gap
+with fill of its neighbours' threshold voltage, so the list of fill cells
+must hold both flavours. With ``FILLER_ASAP7_75t_R`` and
+``FILLERxp5_ASAP7_75t_R`` added to ``FILL_CELLS`` the stage ran in 5 min and
+wrote the final database, DEF, netlist and SPEF, and the GDS and layout
+picture followed (``make final``):
+
+.. code-block:: text
+
+   SS: setup WNS -8.2 ps, TNS -8.2 ps, hold WNS 6.1 ps, TNS 0.0 ps
+   FF: setup WNS 227.2 ps, TNS 0.0 ps, hold WNS -7.5 ps, TNS -11.8 ps
+   cells CORE 80585
+   cells CORE_WELLTAP 5212
+   cells CORE_SPACER 401423
+   utilization 60.6% (cells, taps and macros over the core, fill left out)
+
+These are the flow's figures on the extracted wires of iteration 0, with the
+router's shorts still in them. The clock report on this database:
+
+.. code-block:: text
+
+   clock     corner   sinks    min ps   mean ps    max ps  skew ps     SRAMs ps
+   core_clk  SS       16255     342.9     388.8     475.6    132.7      -9..+30
+   core_clk  FF       16255     209.3     240.7     301.5     92.2      -9..+24
+   hclk      SS          61     141.3     148.1     159.5     18.2            -
+   word_clk  SS         504     186.9     201.1     215.5     28.6            -
+
+and SLVT is 0% of 80,587 cells. The bump feed points derived from it equal
+the committed ones, the scan simulation passes on all 16 chains of its
+netlist, and the four-state netlist simulation passes from all-zero, all-one
+and random flop states.
+
+.. image:: 006_iteration0_layout.png
+
+The picture shows why M2 is crowded: the logic sits in one dense mass in the
+upper and middle part of the core, while the lower left corner and the
+right edge above the keep-out hold no logic. Global placement packed the cells to its target density of 0.62,
+while they take about 37% of the free core when placed; the trees and repair
+then added about 30% to their area inside the same mass. Run 007 lowers the
+target density so that the cells fill the core.
