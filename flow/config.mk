@@ -81,8 +81,12 @@ PDN_CUT_PITCH_M8_M9 = 0.114
 PDN_RC_M8        = 8.4e-3
 PDN_RC_M9        = 8.9e-3
 
-# Placement
-PLACE_DENSITY       = 0.62
+# Placement. The cells take about 37% of the free core at global placement
+# and grow by about 30% through the trees and repair. At a target of 0.62 the
+# placer packed them into three quarters of the core, and the routed block had
+# 26,610 markers after the router's first iteration (run 006); at 0.46 they
+# fill the core and end near 0.6 where they stand (run 007).
+PLACE_DENSITY       = 0.46
 PLACE_TIMING_DRIVEN = 1
 PLACE_SLEW_MARGIN   = 20
 PLACE_CAP_MARGIN    = 20
@@ -106,14 +110,15 @@ CTS_SETUP_MARGIN     = 10
 CTS_HOLD_MARGIN      = 8
 
 # Routing. M1 carries the rails and every cell pin, so signals start on M2.
+# M2 to M4 held most of the router's markers while M5 to M7 were 13%, 18% and
+# 1.5% used (run 006), so global routing leaves more room low down.
 ROUTE_SIGNAL_LAYERS = M2-M7
-ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+ROUTE_LAYER_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 ROUTE_SETUP_MARGIN = 10
 ROUTE_HOLD_MARGIN  = 8
 ROUTE_SETUP_LIMIT  = -50
-# The first full pass stops after the router's iteration 0, so that
-# sign-off can show every class of miss on a routed database soon
-ROUTE_END_ITERATION = 0
+# The router's last iteration (64 is its own default)
+ROUTE_END_ITERATION = 64
 ROUTE_THREADS      = 12
 
 # Final views. The placer fills each gap with fill of its neighbours' Vt, so

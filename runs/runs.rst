@@ -72,3 +72,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 26,610 markers after the first iteration
      - 85,819 instances
+   * - 007
+     - a0522ec, density and adjustments as committed next
+     - detailed routing, stopped in iteration 1 (out of memory)
+     - +12.1 at global routing
+     - 0.0
+     - +8.4 SS, +4.9 FF
+     - 0
+     - 22,500 markers after the first iteration
+     - 80,618 cells

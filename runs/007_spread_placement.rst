@@ -1,0 +1,82 @@
+Run 007: placement spread over the core
+=======================================
+
+The layout picture of run 006 showed the logic packed into about three
+quarters of the core, with the lower left corner and the right edge above the
+keep-out empty. The cells take about 37% of the free core at global placement
+and grow by about 30% through the trees and repair, so at the placer's target
+density of 0.62 they ended near 0.8 where they stood, and M2 carried most of
+the router's markers. Two changes went into this run:
+
+* ``PLACE_DENSITY`` from 0.62 to 0.46, so that the cells fill the core and
+  end near 0.6 locally;
+* global-routing adjustments from 0.5, 0.3 and 0.2 to 0.6, 0.4 and 0.3 on M2,
+  M3 and M4, since M5 to M7 were 13%, 18% and 1.5% used in run 006 while M2 to
+  M4 held most markers.
+
+The run was made with make from the synthesized netlist of run 006 in a
+separate build folder, with both settings given on the command line and 3
+threads up to global routing. The flow scripts were those of commit
+``a0522ec``, and the two settings were then committed as given. Detailed
+routing ran on 12 threads as before, to the router's default of 64
+iterations.
+
+Placement, trees and global routing
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 006 (density 0.62)
+     - Run 007 (density 0.46)
+   * - Hold buffers after the tree (first and second pass)
+     - 4,830 and 603
+     - 2,779
+   * - After the tree: SS setup WNS, SS hold WNS, FF hold WNS (ps)
+     - +10.1, +11.0, +1.8
+     - +9.3, +7.9, +1.4
+   * - Global routing before repair: SS setup WNS (ps), FF hold WNS (ps)
+     - -52.8, -9.3
+     - -5.1, -10.5
+   * - Global routing after repair: SS setup WNS (ps), SS hold, FF hold
+     - -19.6, +18.1, +1.9
+     - +12.1, +8.4, +4.9
+   * - Cells after repair at global routing (``Total cells``)
+     - 80,587
+     - 80,618
+   * - Global-routing wire length
+     - 716,798 um
+     - 786,022 um
+   * - M2 to M7 usage (M2 with its larger adjustment)
+     - 43.5, 32.8, 29.8, 13.5, 18.2, 1.5%
+     - 57.2, 41.3, 38.7, 18.6, 20.9, 2.5%
+
+Spreading the cells cost 10% more wire but took 48 ps off the worst setup
+path before repair, and after repair the block meets setup at SS by 12.1 ps
+at global routing, against -19.6 ps in run 006, with no overflow.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22500.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing       33    404      0   1072      0    533      0    253
+   Recheck             12   4583      0   2704      0    804      0    149
+   Short                0   1119     38    400     18    348     48    200
+   eolKeepOut           0   6369      0    415      0    733      0    126
+
+Pin access took 5 min and iteration 0 36 min (while the sign-off run of the
+iteration-0 database of run 006 ran beside it on 2 cores), and left 22,500
+markers against 26,610, still most on M2. Iteration 1 had brought them to
+11,937 at 70% of the die after 37 min when the kernel's out-of-memory killer
+stopped the router (31.9 GB resident): scratch IR analyses had been started
+beside it, and with the sign-off run the machine's 47 GB were used up. The
+pass has to be run again; no routed database of this placement exists.
+
+The markers fall by about half an iteration, and an iteration takes 35 to
+45 min on 12 threads, so this placement needs several hours of detailed
+routing. Only one router runs at a time on this machine, with nothing else
+large beside it.
