@@ -90,8 +90,12 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 # Bus to word, no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks word_clk]
 
-# The core and word resets are asynchronous at the port and reach the
-# registers of all three domains, so they are bounded like a crossing
-set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n word_rst_n}]
+# The core and word resets are asynchronous at the port. Under test_mode they
+# bypass the reset synchronizers and reach the reset logic of every register
+# of all three domains, so that the tester controls them. A release must then
+# settle within the part of a 100 MHz test period that the port budget leaves:
+# 10 ns less the 40% outside budget and the 300 ps setup uncertainty. (Mode
+# func bounds them at 900 ps, where they reach only the synchronizers.)
+set_max_delay 5700 -ignore_clock_latency -from [get_ports {core_rst_n word_rst_n}]
 # Asynchronous resets have no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n word_rst_n}]
