@@ -219,8 +219,10 @@ EARLY = signoff run signoff/hmc.toml --early $<
 early: $(BUILD_DIR)/3_5_gplace.odb
 	@$(EARLY)
 
-# Run synthesis through global placement with the floorplan and scan checks
-ci: $(BUILD_DIR)/3_5_gplace.odb
+# Run synthesis through detailed placement with the floorplan and scan checks.
+# The checks read the legal placement: global placement may leave a few cells
+# over the keep-out's blockage, which legalization then moves out (run 007).
+ci: $(BUILD_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 	@$(EARLY)
 

@@ -80,3 +80,13 @@ The markers fall by about half an iteration, and an iteration takes 35 to
 45 min on 12 threads, so this placement needs several hours of detailed
 routing. Only one router runs at a time on this machine, with nothing else
 large beside it.
+
+The floorplan check in CI
+-------------------------
+
+CI ran the floorplan and scan check on the global-placement database. With
+the lower density, global placement left 16 cells over the hard blockage of
+the process monitor's keep-out (``FAIL  no cell or macro in it (16 found
+_060236_ _060238_ _060270_)``), which legalization then moved out: the same
+check passes on the detailed-placement and global-routing databases of this
+run. The check in CI now reads the detailed-placement database.

@@ -85,9 +85,9 @@ The test command, which CI runs:
     make test
 
 It runs the model tests, `signoff run signoff/hmc.toml --only
-lock,design,bench,coverage,mutants`, and the flow through global placement
-with the floorplan and scan check and `signoff run --early` on the placed
-database.
+lock,design,bench,coverage,mutants`, and the flow through detailed
+placement with the floorplan and scan check and `signoff run --early` on the
+placed database.
 
 Flow stages, each saving a database under `build/hmc/` and rerun only when
 the content of its inputs or settings changes:
