@@ -81,3 +81,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 22,500 markers after the first iteration
      - 80,618 cells
+   * - 008
+     - a0522ec (configuration), 34a9f9c (fill)
+     - full sign-off on the final database of run 006
+     - -8.2 (SS, extracted)
+     - -8.2
+     - -7.5 FF, -0.7 TT
+     - 0
+     - 15,858 router markers; DRC 627 markers on 89 windows
+     - 12,691 (cells)
