@@ -7,7 +7,7 @@ GDS and netlist finished from the iteration-0 routed database of run 006
 26,610 markers). The configuration and constraints were those of commit
 ``a0522ec``; the database was finished with both threshold voltages' fill
 cells (commit ``34a9f9c``). Detailed routing of run 007 ran beside it on 12
-threads, so the run took about four hours. It is the first run of every
+threads, so the run took about three and a half hours. It is the first run of every
 check on a routed database, in both modes and at SS, TT and FF, and shows
 every class of miss of this first pass.
 
@@ -134,6 +134,12 @@ Constraints changed after this run
   and ``constrained`` with this file.
 * ``signoff/hmc.toml``: the AHB-Lite ports that the slave leaves unused are
   listed under ``[[allow]]``.
+
+With the constraints of commit ``8ab7eb7``, ``signoff run --only
+slack,exceptions`` ran again on the same database, in a folder of its own:
+``slack`` passes 37 of 42 items, the setup of mode ``shift`` at SS and TT now
+passes, and what fails is the func setup at SS (-8.2 ps, one endpoint) and
+the hold of the one scan path at TT and FF in both modes, all listed.
 
 Own checks on the final netlist
 -------------------------------

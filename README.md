@@ -31,7 +31,7 @@ checks, which CI runs.
 |---|---|---|---|
 | Core clock setup at SS, func | 900.9 ps, WNS at least 0 | -8.2 ps on one endpoint, extracted, on the wires of the router's first iteration; +12.1 ps at global routing with the spread placement | runs 008, 007 |
 | Hold at SS, TT and FF | WNS at least 0 | -7.5 ps at FF and -0.7 ps at TT on one scan path, extracted | run 008 |
-| Mode shift | setup and hold met | hold as in func; setup missed by 421 ps on the reset bypass under a crossing bound since replaced by the test-period bound | run 008 |
+| Mode shift | setup and hold met | setup met at SS and TT with the resets bounded by the test period (timing run again on the same database); hold as in func | run 008 |
 | Slew | 320 ps | 57 pins over at SS, up to 380 ps | run 008 |
 | Clock slew and port skew | 60 ps; 45 ps | 164 ps on 60 clock pins at TT; 63 ps on one port register | run 008 |
 | Late-kit wire capacitance on setup | margin to be kept | -26.7 ps on the worst path (estimate) | run 002 |
