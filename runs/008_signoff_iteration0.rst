@@ -139,7 +139,9 @@ With the constraints of commit ``8ab7eb7``, ``signoff run --only
 slack,exceptions`` ran again on the same database, in a folder of its own:
 ``slack`` passes 37 of 42 items, the setup of mode ``shift`` at SS and TT now
 passes, and what fails is the func setup at SS (-8.2 ps, one endpoint) and
-the hold of the one scan path at TT and FF in both modes, all listed.
+the hold of the one scan path at TT and FF in both modes, all listed;
+``exceptions`` passes 3 of 3, so every exception of both modes now matches a
+path.
 
 Own checks on the final netlist
 -------------------------------

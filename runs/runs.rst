@@ -74,12 +74,12 @@ record of each run is in this folder under the run's number.
      - 85,819 instances
    * - 007
      - a0522ec, density and adjustments as committed next
-     - detailed routing, stopped in iteration 1 (out of memory)
+     - detailed routing, iteration 2 (a first start stopped out of memory)
      - +12.1 at global routing
      - 0.0
      - +8.4 SS, +4.9 FF
      - 0
-     - 22,500 markers after the first iteration
+     - 22,500 markers after iteration 0, 2,182 after iteration 1
      - 80,618 cells
    * - 008
      - a0522ec (configuration), 34a9f9c (fill)

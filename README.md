@@ -75,8 +75,8 @@ Closed:
 Open:
 
 - detailed routing to the end: with the cells spread over the core the
-  router's first iteration leaves 22,500 markers (run 007), and a pass takes
-  several hours on this machine
+  router leaves 22,500 markers after iteration 0 and 2,182 after iteration 1
+  (run 007), but the pass has not yet run to its end
 - repair of setup, hold, slew and clock slew on the routed wires, as a
   scripted stage on the routed database
 - IR drop: the upper power grid needs more metal (run 008)
