@@ -99,10 +99,44 @@ beside the CI rehearsal and the sign-off timing run:
    eolKeepOut           0    723      0     72      0     64      0      3
    [INFO DRT-0267] cpu time = 10:15:49, elapsed time = 00:56:44, memory = 29240.77 (MB), peak = 32541.61 (MB)
 
-The markers fell from 22,500 to 2,182 in one iteration, so this placement
-routes: the rest is the tail of small iterations. The pass was still running
-in iteration 2 when this record was written; no routed database of this
-placement has been finished or signed off yet.
+The markers fell from 22,500 to 2,182 in one iteration, and the pass then
+ran to its end: 1,201 after iteration 2, 31 after iteration 3, three M6
+markers (two spacing, one short) through the stubborn-tile iterations, and
+none after iteration 13, in 163 min in all.
+
+.. code-block:: text
+
+   route: 0 router violations, 0 antenna violations
+   Total wire length = 649025 um.
+   Total number of vias = 838080.
+
+Finished views
+--------------
+
+The build folder was then moved in place of the main one (its stamps, which
+now hash paths inside the folder without it, stayed valid), and ``make
+final`` finished it:
+
+.. code-block:: text
+
+   SS: setup WNS 25.5 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps
+   FF: setup WNS 214.8 ps, TNS 0.0 ps, hold WNS -2.4 ps, TNS -2.7 ps
+   utilization 60.6% (cells, taps and macros over the core, fill left out)
+
+   clock     corner   sinks    min ps   mean ps    max ps  skew ps     SRAMs ps
+   core_clk  SS       16255     352.9     387.0     463.3    110.4     -12..+23
+   hclk      SS          61     140.3     146.1     157.0     16.6            -
+   word_clk  SS         504     219.4     229.9     241.6     22.2            -
+
+   vt_share: SLVT is 0.00% of 80618 cells, within 25%
+
+These are the flow's own figures on extracted wires. Setup at SS is 13 ps
+better than at global routing, and FF hold misses by 2.4 ps (-2.7 ps in all)
+although repair had left an 8 ps margin on estimated wires.
+
+.. image:: 007_routed_layout.png
+
+The cells now fill the core up to the keep-out, which holds no cell.
 
 The floorplan check in CI
 -------------------------
@@ -113,3 +147,34 @@ the process monitor's keep-out (``FAIL  no cell or macro in it (16 found
 _060236_ _060238_ _060270_)``), which legalization then moved out: the same
 check passes on the detailed-placement and global-routing databases of this
 run. The check in CI now reads the detailed-placement database.
+
+Sign-off checks on the clean database
+-------------------------------------
+
+``signoff run signoff/hmc.toml --only slack,clocks,electrical,routing -j 8``
+ran on the finished database, in a folder of its own, at commit ``6be801a``:
+
+.. code-block:: text
+
+   OPEN  slack        40 of 42 items passed, 483 s
+           fail hold/func/FF: -0.002354 ns (at least 0), lanes[0].buffer.frame_data[167]_reg/QN to lanes[0].buffer.banks[2].entries[0].entry_word[39]_reg/D; 2 of 35143 endpoints miss, by 0.002684 ns in all
+           fail hold/shift/FF: -0.002354 ns (at least 0), ... 2 of 35121 endpoints miss, by 0.002684 ns in all
+   OPEN  clocks       20 of 22 items passed, 1553 s
+           fail slew/func/TT: 64.138 ps (at most 60), lanes[2].buffer.banks[1].bank.write_data[2]_reg/CLK; 12 of 16820 pins over
+           fail slew/shift/TT: 64.138 ps (at most 60), ...; 12 of 16820 pins over
+   figures: wire_length_um=6.4903e+05 period_ns=0.9009 setup_slack_ns=0.025457 hold_slack_ns=-0.002354
+
+``electrical`` and ``routing`` failed only on their pending rows, which
+nothing failed under any more: slew is met on every pin and the router's
+checker and the wire trace find no marker, open or short. Those rows were
+removed, and the slack and clock rows now give these figures. Setup is met
+at every corner in both modes (+25.5 ps at SS), the port skew of run 008 is
+gone, and what is left is 2.4 ps of hold at FF on two endpoints and 4.1 ps
+of clock slew on 12 clock pins at TT: the last misses for a repair stage on
+the routed database. The rest of the sign-off (DRC, LVS, IR, power and the
+logic checks) has not run on this database yet.
+
+The project's own checks on its final netlist: the bump feed points equal
+the committed ones (``make bumps``), ``SCAN PASS: 16 chains`` (``make
+scan-sim``) and ``XCHECK PASS`` from every start state (``make
+xcheck-netlist``).

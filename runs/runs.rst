@@ -74,12 +74,12 @@ record of each run is in this folder under the run's number.
      - 85,819 instances
    * - 007
      - a0522ec, density and adjustments as committed next
-     - detailed routing, iteration 2 (a first start stopped out of memory)
-     - +12.1 at global routing
+     - final views, routed clean (a first start stopped out of memory)
+     - +25.5 (SS, extracted, flow)
      - 0.0
-     - +8.4 SS, +4.9 FF
+     - +2.2 SS, -2.4 FF
      - 0
-     - 22,500 markers after iteration 0, 2,182 after iteration 1
+     - 0 router markers, 0 antenna violations
      - 80,618 cells
    * - 008
      - a0522ec (configuration), 34a9f9c (fill)
