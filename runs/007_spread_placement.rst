@@ -171,8 +171,11 @@ removed, and the slack and clock rows now give these figures. Setup is met
 at every corner in both modes (+25.5 ps at SS), the port skew of run 008 is
 gone, and what is left is 2.4 ps of hold at FF on two endpoints and 4.1 ps
 of clock slew on 12 clock pins at TT: the last misses for a repair stage on
-the routed database. The rest of the sign-off (DRC, LVS, IR, power and the
-logic checks) has not run on this database yet.
+the routed database. ``signoff run --only lvs`` then passed as well (7 of 8 items, the eighth
+its pending row, since removed; 240 s): the GDS's wires and vias trace to
+every pin on the net that the database gives it, with no short. The rest of
+the sign-off (DRC, IR, power and the logic checks) has not run on this
+database yet.
 
 The project's own checks on its final netlist: the bump feed points equal
 the committed ones (``make bumps``), ``SCAN PASS: 16 chains`` (``make

@@ -16,9 +16,9 @@ router ends with no marker and no antenna violation (picture above, run
 007). The full sign-off has run once, in both modes at SS, TT and FF, on an
 earlier database whose routing stopped after the router's first iteration
 (run 008).
-On the clean database, setup is met at every corner in both modes, slew
-and routing pass, and hold misses by 2.4 ps at FF on two endpoints and clock
-slew by 4.1 ps on 12 pins. The misses stand in `signoff/pending`, with IR
+On the clean database, setup is met at every corner in both modes, slew,
+routing and LVS pass, and hold misses by 2.4 ps at FF on two endpoints and
+clock slew by 4.1 ps on 12 pins. The misses stand in `signoff/pending`, with IR
 drop, DRC classes of the power grid and the comparison of the netlist with
 the RTL from run 008. The full sign-off of the clean routed database is
 open.
@@ -27,8 +27,8 @@ open.
 
 Figures come from the runs named in the last column, whose records are in
 `runs/`: runs 001 and 002 at commit 2db4f83; run 007, the flow of commit
-6be801a with the sign-off command's slack, clocks, electrical and routing
-checks on its clean routed database; run 008, the full sign-off command on
+6be801a with the sign-off command's slack, clocks, electrical, routing and
+LVS checks on its clean routed database; run 008, the full sign-off command on
 the final database of run 006 with the configuration of commit a0522ec; and
 the bench, coverage and mutant figures from the sign-off command's function
 checks, which CI runs.
@@ -87,7 +87,7 @@ Open:
 - IR drop: the upper power grid needs more metal (run 008)
 - the `rtl` check: flops named after the wires of the units that read them
   leave 3,504 registers unpaired (run 008)
-- DRC and LVS clean, and the full sign-off passing
+- DRC clean (LVS passes on run 007), and the full sign-off passing
 - the late-kit ECO
 
 ## Build and test
