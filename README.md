@@ -63,9 +63,9 @@ Closed:
   commit df02496
 - self-checking top-level bench of eleven runs, one of them in test mode: the
   sign-off command's `design`, `bench`, `coverage` and `mutants` checks pass
-  and run in CI, and `gatesim` passes the bench on the final netlist
+  and run in CI, and `gatesim` passes the bench on the final netlist of run 008
 - constraints for modes `func` and `shift`, the crossings listed with their
-  schemes (the `crossings` check passes on the final database), and the bump
+  schemes (the `crossings` check passes on the final database of run 008), and the bump
   feed points for IR (`signoff/hmc.bumps.toml`, made by `make bumps`)
 - the flow from RTL to GDS from make: scan swap and stitching, clock trees
   and timing repair at SS and FF, global and detailed routing, fill, final
