@@ -164,7 +164,9 @@ $(STAMPS)/repair: $(BUILD_DIR)/5_3_route.odb FORCE
 	$(call stamp,$< $(MODE_SDC) flow/route_repair.tcl flow/routed_repair_steps.tcl flow/settings.tcl,$(ROUTED_REPAIR_SETTINGS))
 
 $(BUILD_DIR)/5_4_repair.odb: $(STAMPS)/repair
-	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_repair.log | grep --line-buffered -E "^(==|repair:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
+	REPAIR_STEP=design $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_repair_design.log | grep --line-buffered -E "^(==|repair:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
+	@test $(BUILD_DIR)/repair/design.odb -nt $<
+	REPAIR_STEP=timing $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_repair.log | grep --line-buffered -E "^(==|repair:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
 	@test $@ -nt $<
 
 # Fill, write the final database, DEF and netlist, and time them extracted
@@ -235,9 +237,9 @@ $(STAMPS)/eco: $(BUILD_DIR)/6_final.odb $(LATE_KIT)/banned_cells.txt FORCE
 	$(call stamp,$< $(LATE_KIT)/banned_cells.txt $(LATE_KIT)/changes.tsv $(MODE_SDC) eco/eco.tcl flow/routed_repair_steps.tcl flow/gds.py flow/settings.tcl,$(ECO_SETTINGS))
 
 $(BUILD_DIR)/eco/6_final.gds: $(STAMPS)/eco
-	ECO_STEP=design $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_design.log | grep --line-buffered -E "^(==|eco:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
+	REPAIR_STEP=design $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_design.log | grep --line-buffered -E "^(==|eco:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
 	@test $(BUILD_DIR)/eco/design.odb -nt $<
-	ECO_STEP=timing $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep --line-buffered -E "^(==|eco:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
+	REPAIR_STEP=timing $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep --line-buffered -E "^(==|eco:|func|shift)|RSZ-00(32|34|38|39|46|64)|Error|ERROR" || true
 	@test $@ -nt $<
 
 # Count the ECO's changes and banned cells against the frozen database

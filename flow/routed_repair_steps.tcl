@@ -276,12 +276,18 @@ foreach net [$block getNets] {
       odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 COREWIRE $direction
     }
   }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
   $wire detach
   $net setSpecial
   $net clearGuides
-  lappend held $net $wire
+  lappend held $net $wire $guides
 }
-puts "route: [expr {[llength $held] / 2}] routed nets held"
+puts "route: [expr {[llength $held] / 3}] routed nets held"
 
 # Clear the stored pin access of every cell. The router writes it back at
 # the end and crashes in dbITerm::setAccessPoint where new cells without it
@@ -307,9 +313,13 @@ foreach point [$block getAccessPoints] {
 }
 }
 
-# Give the held nets back their own wires
+# Give the held nets back their own wires and guides. The guides stay for
+# later incremental rounds: the global router destroys the wires of a net
+# whose pins changed but not their grid cells, and routes it no more, so
+# that the detailed router needs its old guides (three nets left open in
+# run 016, whose start had lost them here).
 set release_wires {
-foreach {net wire} $held {
+foreach {net wire guides} $held {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
@@ -318,6 +328,12 @@ foreach {net wire} $held {
     odb::dbWire_destroy [$net getWire]
   }
   $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsConnectedToTerm $to_term
+    $restored setIsJumper $jumper
+  }
 }
 set open 0
 foreach net [$block getNets] {
@@ -428,4 +444,201 @@ proc write_change_report {path} {
   }
   close $channel
   return $counts
+}
+
+# Nets with pins to join that have neither wires nor guides. The detailed
+# router leaves such a net open and reports no marker for it.
+proc unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" \
+          && ![llength [$net getGuides]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# End incremental global routing, and stop if it left a net without wires
+# or guides, which the detailed router would leave open without a marker
+proc end_incremental_routing {prefix congestion_report} {
+  global_route -end_incremental -congestion_report_file $congestion_report
+  set nets [unguided_nets]
+  if {[llength $nets]} {
+    error "$prefix: [llength $nets] nets have neither wires nor guides: [join [lmap net $nets {$net getName}] {, }]"
+  }
+}
+
+# Swap each banned cell for another drive of the same cell. The timer's
+# dont_use property shows only the Liberty's flag, so the flow's list is
+# matched here as well.
+proc swap_banned_cells {prefix banned} {
+  set excluded [concat [setting REPAIR_DONT_USE] $banned]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $banned} {
+      continue
+    }
+    regexp {^([A-Z0-9]+?)x[p0-9]+(_ASAP7_75t_[A-Z]+)$} $master -> base flavour
+    set choices {}
+    foreach cell [get_lib_cells ${base}x*$flavour] {
+      set name [get_name $cell]
+      set allowed [expr {![get_property $cell dont_use]}]
+      foreach pattern $excluded {
+        if {[string match $pattern $name]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        lappend choices $name
+      }
+    }
+    set choices [lsort -unique $choices]
+    if {![llength $choices]} {
+      error "$prefix: [$inst getName] is a banned $master, and no other drive of it may be used"
+    }
+    replace_cell [$inst getName] [lindex $choices 0]
+  }
+}
+
+# One step of a repair on routed wires, run in an OpenROAD session of its
+# own. Design repair splits nets whose extracted parasitics the timer keeps
+# from before the split, which hid hold misses of up to 32 ps (run 015), so
+# the design step (banned cells, slew and capacitance) routes its changes and
+# writes design.odb in the work folder, and the timing step (setup and hold)
+# starts from that database extracted again. The timing of the design step's
+# start is kept in start_timing.txt for the last check. The procedure leaves
+# the timing step's changes placed and globally routed, sets ::start_timing,
+# ::start_spef and ::counts, and ends the session after the design step.
+proc routed_repair_step {prefix step first_odb rules work_dir banned} {
+  set corners [setting CORNERS]
+  set modes {func shift}
+  set reports $::build_dir/reports
+  file mkdir $work_dir
+  set start_odb [expr {$step eq "design" ? $first_odb : "$work_dir/design.odb"}]
+  if {![file exists $start_odb]} {
+    error "$prefix: no database $start_odb"
+  }
+
+  # Extract the start
+  progress "extraction at the start of the $step step"
+  set ::start_spef $work_dir/${step}_start.spef
+  extract_routed ${prefix}_${step}_start $start_odb $rules $::start_spef
+
+  # Load it with its parasitics, without fill
+  open_stage $start_odb $corners
+  remove_fillers
+  set_routing_layers -signal [setting ROUTE_SIGNAL_LAYERS] -clock [setting FLOOR_CLOCK_LAYERS]
+  foreach {layer adjustment} [setting ROUTE_LAYER_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  read_routed_parasitics $::start_spef $corners
+  set_dont_use [setting REPAIR_DONT_USE]
+  unset_dont_use [setting REPAIR_DELAY_CELLS]
+  if {[llength $banned]} {
+    set_dont_use [get_lib_cells -quiet $banned]
+  }
+
+  # Time both modes, and keep the first start's figures for the last check
+  progress "timing at the start of the $step step"
+  set now [mode_slack $modes $corners]
+  puts [slack_lines $now]
+  set timing_file $work_dir/start_timing.txt
+  if {$step eq "design"} {
+    set channel [open $timing_file w]
+    puts $channel $now
+    close $channel
+  }
+  set ::start_timing [read [set channel [open $timing_file]]]
+  close $channel
+  set start_cells [snapshot_cells]
+  set start_nets [snapshot_nets]
+  start_change_log
+
+  # Repair in mode func, which times every register. In mode shift the scan
+  # enable holds the clock gates open, and the timer then clocks none of the
+  # registers behind them, so that mode is timed but not repaired.
+  read_constraints [file join $::project_dir constraints func.sdc]
+  global_route -start_incremental
+  set setup_margin [setting ROUTED_REPAIR_SETUP_MARGIN]
+  set hold_margin [setting ROUTED_REPAIR_HOLD_MARGIN]
+  if {$step eq "design"} {
+    if {[llength $banned]} {
+      swap_banned_cells $prefix $banned
+      note_changes banned
+    }
+    # Repair slew and capacitance against the limits themselves. The flow's
+    # margins allow for estimated wires.
+    progress "design repair"
+    repair_design
+    note_changes slew_cap
+  } else {
+    progress "setup repair"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    note_changes setup
+
+    progress "hold repair"
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    note_changes hold
+
+    # Mend what hold repair left below zero
+    set delay_cell [lindex [lsort [lmap cell [get_lib_cells [setting REPAIR_DELAY_CELLS]] {get_name $cell}]] 0]
+    set mended [mend_hold $corners $delay_cell [expr {2 * $setup_margin}]]
+    puts "$prefix: $mended hold endpoints mended with $delay_cell"
+    note_changes hold_mend
+  }
+
+  # Legalize the new and resized cells, and set up their nets for routing
+  progress "legalization"
+  place_changed_cells $start_cells
+  set destroyed [destroy_changed_wires $start_cells $start_nets]
+  puts "$prefix: wires of [llength $destroyed] nets destroyed"
+  end_incremental_routing $prefix $reports/${prefix}_${step}_congestion.rpt
+  set ::counts [write_change_report $reports/${prefix}_cells_$step.txt]
+  puts "$prefix: $step step, cells [join [lmap {kind count} $::counts {list $kind $count}] {, }]"
+  if {$step eq "timing"} {
+    return
+  }
+
+  # Route the design step's nets alone, or write the database as it is
+  # when the step changed nothing
+  progress "detailed routing of the design step"
+  if {[dict size $::changes] || [llength $destroyed]} {
+    set markers [route_changed_nets ${prefix}_design $work_dir/design_placed.odb $work_dir/design_unchecked.odb \
+      $reports/${prefix}_design_drc.rpt [setting ROUTE_THREADS] {} {}]
+    puts "$prefix: $markers router markers"
+    if {$markers} {
+      error "$prefix: the router left $markers markers, see $reports/${prefix}_design_drc.rpt"
+    }
+    file rename -force $work_dir/design_unchecked.odb $work_dir/design.odb
+  } else {
+    write_db $work_dir/design.odb
+  }
+  file delete $::start_spef
+  progress "$prefix design step done"
+  exit
+}
+
+# Join the two steps' change reports into one
+proc join_change_reports {prefix} {
+  set reports $::build_dir/reports
+  set channel [open $reports/${prefix}_cells.txt w]
+  foreach part {design timing} {
+    puts $channel "$part step"
+    puts -nonewline $channel [read [set part_channel [open $reports/${prefix}_cells_$part.txt]]]
+    close $part_channel
+  }
+  close $channel
+}
+
+# The step that a repair script runs, from the environment
+proc repair_step {} {
+  set step [expr {[info exists ::env(REPAIR_STEP)] ? $::env(REPAIR_STEP) : ""}]
+  if {$step ni {design timing}} {
+    error "REPAIR_STEP must be design or timing, not '$step'"
+  }
+  return $step
 }
