@@ -47,7 +47,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth units floorplan pdn gplace place report check ci ci-background early clean test test-model test-function FORCE
+.PHONY: all synth units floorplan pdn gplace place report check ci ci-background early clean test test-model test-scripts test-function FORCE
 all: report check
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -255,31 +255,18 @@ views:
 	scripts/views.sh $(VIEWS_DESIGN) $(VIEWS_DESIGN)/views
 
 # Rebuild the frozen design to GDS and the ECO on it, run the own checks and
-# views, then sign off both side by side. Every step runs, and the target
-# fails at the end if any step failed or a verdict is not SIGNOFF PASS.
-SIGNOFF_STEPS := final bumps scan-sim xcheck xcheck-netlist latekit eco eco-count views eco-views
-SIGNOFF_PAIR_JOBS ?= 6
+# views, and sign off both, each sign-off as soon as its design is built
+# (scripts/signoff_pair.sh). Every step runs, and the target fails at the end
+# if any step failed or a verdict is not SIGNOFF PASS.
+SIGNOFF_FROZEN_JOBS ?= 8
+SIGNOFF_ECO_JOBS ?= 7
 
 eco-views:
 	$(MAKE) --no-print-directory views VIEWS_DESIGN=$(BUILD_DIR)/eco
 
 signoff:
-	@mkdir -p $(LOGS); failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	echo "== signoff run, frozen design and ECO"; \
-	signoff run signoff/hmc.toml -j $(SIGNOFF_PAIR_JOBS) > $(LOGS)/signoff.log 2>&1 & frozen=$$!; \
-	signoff run signoff/hmc_eco.toml -j $(SIGNOFF_PAIR_JOBS) -D eco=$(BUILD_DIR)/eco -D latekit=$(LATE_KIT) \
-	  > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || failed="$$failed signoff"; \
-	wait $$eco || failed="$$failed signoff-eco"; \
-	tail -1 $(LOGS)/signoff.log; tail -1 $(LOGS)/signoff_eco.log; \
-	grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log || failed="$$failed hmc"; \
-	grep -q "^SIGNOFF PASS" $(LOGS)/signoff_eco.log || failed="$$failed hmc_eco"; \
-	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	MAKE="$(MAKE)" BUILD_DIR=$(BUILD_DIR) SIGNOFF_FROZEN_JOBS=$(SIGNOFF_FROZEN_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) \
+	  scripts/signoff_pair.sh
 
 # Check the floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/4_place.odb
@@ -302,7 +289,7 @@ ci: $(BUILD_DIR)/4_place.odb
 SIGNOFF_JOBS ?= 8
 
 test:
-	$(MAKE) -j3 test-model test-function ci-background
+	$(MAKE) -j3 test-model test-scripts test-function ci-background
 
 # Run the flow part at a lower priority: the function checks' simulator
 # builds are the longest path of the test, so they get the cores first
@@ -311,6 +298,10 @@ ci-background:
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
+
+# Test the sign-off driver's verdict logic with stub commands
+test-scripts:
+	tests/signoff_pair_test.sh
 
 test-function:
 	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
