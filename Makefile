@@ -324,3 +324,11 @@ xcheck:
 
 xcheck-netlist:
 	scripts/reset_xcheck.sh netlist
+
+# The same two simulations on the ECO's netlist, in a folder of their own
+.PHONY: eco-scan-sim eco-xcheck-netlist
+eco-scan-sim:
+	SHIFT_ODB=$(BUILD_DIR)/eco/6_final.odb SIM_DIR=$(BUILD_DIR)/eco/sim scripts/scan_shift.sh
+
+eco-xcheck-netlist:
+	SHIFT_ODB=$(BUILD_DIR)/eco/6_final.odb SIM_DIR=$(BUILD_DIR)/eco/sim scripts/reset_xcheck.sh netlist

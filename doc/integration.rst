@@ -2,11 +2,12 @@ Hit-map compressor integration
 ==============================
 
 ``hmc`` is delivered to the chip as one hard block on ASAP7. It is a
-rectangle of 250.128 x 168.210 um that holds 80,618 cells and 20 SRAM macros
-(run 007), with its signal pins on the top, left and bottom edges, a corner
-left free for the chip's process monitor, and its supplies on the M9 straps
-of its own power grid. Figures name the run that produced them. Those of the
-views come from ``make views`` on the final database of run 007.
+rectangle of 250.128 x 168.210 um that holds 80,360 cells (taps and fill
+left out) and 20 SRAM macros (run 017), with its signal pins on the top,
+left and bottom edges, a corner left free for the chip's process monitor,
+and its supplies on the M9 straps of its own power grid. Figures name the run that produced them. Those of the
+views come from ``make views`` on the final database of run 017, whose
+layout, DEF and netlist equal those of run 014.
 
 Outline and placement
 ---------------------
@@ -51,9 +52,9 @@ specification's floorplan section sizes it at W/6 + 5 um by H/4 + 5 um, and the
 flow snaps it outwards to the site and row grid, which gives 46.710 x 47.250 um.
 It holds no cell, no macro and no shape below M5. The rows that reach it, and
 the row just above it, end at its left edge, and the flow blocks M1 to M4 over
-it. The GDS of run 007 was read for shapes inside it: only M5 to M9, V5
-to V8 and the outline layer appear there. The block's power straps on M5, M6,
-M8 and M9 and some of its M5 to M7 signal wires cross the keep-out, so your
+it. The GDS of run 017 was read for shapes inside it: only M5 to M9, V5
+to V8 and the outline layer appear there. The block's power straps on M5 to
+M9 and some of its M5 to M7 signal wires cross the keep-out, so your
 monitor and its wiring must stay on M4 and below there. The abstract leaves
 the keep-out open on M1 to M4 and on the threshold-voltage layers, and
 obstructs it from M5 up.
@@ -153,32 +154,34 @@ nominal. Its grid is built by stage, each stage set by its own group of
    :header-rows: 1
 
    * - Stage
-     - Layers in run 007
+     - Layers in run 017
      - Settings
    * - Rails along the rows
-     - M1, M2
+     - M1, M2, 0.018 um
      - ``PDN_RAIL_*``
    * - Core straps
-     - M5 vertical, M6 horizontal
-     - ``PDN_M5_*``, ``PDN_M6_*`` and those of any further strap layer
+     - M5 vertical, 0.12 um every 5.4 um; M6 horizontal, 0.16 um every
+       5.4 um; M7 vertical, 0.544 um every 21.6 um
+     - ``PDN_M5_*``, ``PDN_M6_*``, ``PDN_M7_*``
    * - Straps over the macros, onto their M4 supply pins
-     - M5
-     - ``PDN_MACRO_*``, with the index memory's own pitches where set
+     - M5 0.12 um every 2.7 um; M6 0.288 um and M7 0.544 um every 5.4 um,
+       every 2.7 um over the index memories
+     - ``PDN_MACRO_*``, ``PDN_SHORT_*``
    * - Top mesh and supply pins
-     - M8 horizontal, M9 vertical
+     - M8 horizontal and M9 vertical, a VDD and a VSS strap of 1.9 um in
+       every 5.4 um
      - ``PDN_MESH_*``
-   * - Via arrays between the upper layers
-     - M5 to M8, M8 to M9
+   * - Via arrays
+     - each layer to the next; M6 to M7 and M7 to M8 at a cut pitch of
+       0.078 um, M8 to M9 at 0.114 um
      - ``PDN_CUT_PITCH_*``
 
-The grid is being resized, because the static drop of run 008 was 6.28% on
-VDD and 6.59% on VSS against the specification's 3%. Its layers, widths,
-spacings and pitches are therefore those that ``flow/config.mk`` holds when
-the views are written, and you take the pin shapes from the abstract, not
-from this guide. In the database of run 007 each M9 strap runs the full
-height of the block and is a pin of its net, a VSS and a VDD strap stand side
-by side in every mesh period, and the M8 straps end in pins on the left and
-right edges.
+The grid was sized from a layer-by-layer analysis of where the static drop
+is lost (run 010). On the final database of run 014 the sign-off command's
+analysis gives 1.96% of drop on VDD and 2.27% on VSS, against the
+specification's 3% per rail, at 121.17 mW. Take the pin shapes from the
+abstract. Each M9 strap runs the full height of the block and is a pin of
+its net, and the M8 straps end in pins on the left and right edges.
 
 Bump map
 ~~~~~~~~
@@ -189,8 +192,9 @@ block's origin, VDD and VSS alternating along every row and column, so 8 VDD
 and 7 VSS bumps stand over the block. Each bump is a 16 um pad and feeds the
 M9 strap of its net nearest its centre, at points 2 um apart over the pad's
 height. The table gives the sign-off configuration's bump feed points as
-they stand, which ``make bumps`` derived from the final database of run 007.
-The straps fed move with the grid, and the bumps do not.
+they stand, which ``make bumps`` derived from the final database of run 014
+(and of run 017, which is the same layout). The straps fed move with the
+grid, and the bumps do not.
 
 .. list-table::
    :header-rows: 1
@@ -200,55 +204,56 @@ The straps fed move with the grid, and the bumps do not.
      - M9 strap fed (x, um)
    * - (25, 25)
      - VDD
-     - 28.36
+     - 23.26
    * - (75, 25)
      - VSS
-     - 69.16
+     - 74.56
    * - (125, 25)
      - VDD
-     - 114.76
+     - 125.86
    * - (175, 25)
      - VSS
      - 177.16
    * - (225, 25)
      - VDD
-     - 222.76
+     - 223.06
    * - (25, 75)
      - VSS
      - 25.96
    * - (75, 75)
      - VDD
-     - 71.56
+     - 77.26
    * - (125, 75)
      - VSS
-     - 133.96
+     - 123.16
    * - (175, 75)
      - VDD
-     - 179.56
+     - 174.46
    * - (225, 75)
      - VSS
-     - 220.36
+     - 225.76
    * - (25, 125)
      - VDD
-     - 28.36
+     - 23.26
    * - (75, 125)
      - VSS
-     - 69.16
+     - 74.56
    * - (125, 125)
      - VDD
-     - 114.76
+     - 125.86
    * - (175, 125)
      - VSS
      - 177.16
    * - (225, 125)
      - VDD
-     - 222.76
+     - 223.06
 
 If your bump map places the block differently, the drop figures no longer
 apply. Tell the block's team the new bump positions relative to the origin,
 so that the bump settings (``BUMP_PITCH``, ``BUMP_FIRST``, ``BUMP_PAD``) and the
-feed points can follow them and the analysis can be run again. The power
-analysis of run 008 gave 120.4 mW in all at the typical corner.
+feed points can follow them and the analysis can be run again. The sign-off
+command's power analysis of run 014 gave 121.17 mW in all at the typical
+corner.
 
 Clocks and resets
 -----------------
@@ -258,7 +263,7 @@ between them only through its own synchronizers and Gray-coded pointers
 (the specification's clocks and resets section). You give no timing
 relation between them. The insertion delays are the mean arrival at the
 registers and the spread of all registers, from ``make clocks`` on the final
-database of run 007.
+database of run 014 (the same layout as run 017).
 
 .. list-table::
    :header-rows: 1
@@ -273,24 +278,24 @@ database of run 007.
      - 900.9 ps (1.11 GHz)
      - 27.1 ps
      - 16,255
-     - 387.0 ps (352.9 to 463.3)
-     - 241.2 ps (217.2 to 282.1)
+     - 371.1 ps (333.8 to 415.5)
+     - 232.4 ps (216.6 to 264.1)
    * - ``word_clk``
      - 2.5 ns (400 MHz)
      - 75 ps
      - 504
-     - 229.9 ps (219.4 to 241.6)
-     - 149.0 ps (139.4 to 156.6)
+     - 218.8 ps (207.2 to 225.9)
+     - 141.0 ps (130.8 to 149.9)
    * - ``hclk``
      - 4.0 ns (250 MHz)
      - 120 ps
      - 61
-     - 146.1 ps (140.3 to 157.0)
-     - 94.2 ps (88.8 to 102.1)
+     - 161.6 ps (149.5 to 170.6)
+     - 105.6 ps (95.2 to 113.2)
 
 Hold uncertainty is 8 ps on every clock. The 20 SRAM macros are clocked by
-``core_clk`` on the register tree, between 12 ps before and 23 ps after its
-mean at SS. The timing models carry the insertion of each clock pin as its
+``core_clk`` on the register tree, between 3 ps and 27 ps after its mean
+at SS. The timing models carry the insertion of each clock pin as its
 minimum and maximum clock-tree path, so your clock tree can balance the
 block's pins against your own registers, and your timing must use propagated
 clocks for the models' arcs to hold.
@@ -386,9 +391,9 @@ under 10 fF, or time the difference yourself. The timing models are written
 without the driver, so that your timing counts your own driver once.
 
 The models give the block's side of each budget at each corner. At SS, for
-example, ``mx_valid`` may arrive up to 29 ps after ``core_clk`` reaches the
-block's pin and must hold for 224 ps after it, and ``mx_ready`` changes 776 ps
-after that edge at 10 fF. These figures include the block's clock insertion,
+example, ``mx_valid`` may arrive up to 63 ps after ``core_clk`` reaches the
+block's pin and must hold for 221 ps after it, and ``mx_ready`` changes 730 ps
+after that edge at 10 fF (the views of run 017). These figures include the block's clock insertion,
 which is why your registers on the matrix bus must be clocked close to the
 block's mean arrival and not at its clock pin.
 
@@ -397,7 +402,8 @@ Scan and test mode
 
 Full scan has 16 chains, each between ``scan_in[i]`` and ``scan_out[i]``. The
 scan flops have only an inverting output, so some chains invert. Lengths and
-inversions are from the chain report of run 007, and ``make scan-sim``
+inversions are from the chain report of run 014 (the same netlist as run
+017), and ``make scan-sim``
 shifts every chain of its final netlist at its recorded length and inversion.
 
 .. list-table::
@@ -438,7 +444,7 @@ Macros
 
 The block holds 16 ``fakeram_256x64`` (four banks for each lane) and 4
 ``fakeram7_64x28`` (one index for each lane). Their supply pins are on M4 and
-are joined by the block's own straps (on M5 in run 007), so you connect
+are joined by the block's own straps on M5, M6 and M7, so you connect
 nothing to them. The
 IR analysis counts 1.6 mW for each ``fakeram_256x64`` and 0.4 mW for each
 ``fakeram7_64x28``, 27.2 mW in all, as the specification's power section
@@ -494,9 +500,9 @@ not describe mode ``shift``. Time that mode against the budgets above.
 
 The models keep one clock-to-output table for each output, built from the
 late path at the model's corner and one arc of the output's driver. Against
-the block's own timing at 10 fF, a model lies between 2.1% under (the scan
-outputs) and 21.7% over (``hrdata``) the late arrival at its corner. At FF it
-lies up to 73 ps above the block's earliest output change (``ol_valid[3]``),
+the block's own timing at 10 fF, a model lies between 3.2% under (the scan
+outputs) and 20.7% over (``hrdata``) the late arrival at its corner. At FF it
+lies up to 73.4 ps above the block's earliest output change (``ol_valid[3]``),
 so it is optimistic for hold at your side. Leave that margin, or time the
 block flat with its netlist and SPEF for hold. ``VDD`` and ``VSS`` appear in
 the models as inputs without arcs.
@@ -511,26 +517,26 @@ the models as inputs without arcs.
      - Block late, SS
      - Block early, FF
    * - ``mx_ready`` (``core_clk``)
-     - 775.8 ps
-     - 545.0 ps
-     - 415.9 ps
-     - 707.7 ps
-     - 344.7 ps
-   * - ``ol_data[105]`` (``word_clk``), the slowest lane bit
-     - 722.5 ps
-     - 499.0 ps
-     - 373.0 ps
-     - 651.8 ps
-     - 305.6 ps
+     - 730.0 ps
+     - 514.4 ps
+     - 393.4 ps
+     - 660.7 ps
+     - 324.4 ps
+   * - ``ol_data[43]`` (``word_clk``), the slowest lane bit
+     - 712.8 ps
+     - 486.4 ps
+     - 360.6 ps
+     - 640.7 ps
+     - 290.4 ps
    * - ``hreadyout`` (``hclk``)
-     - 489.6 ps
-     - 334.2 ps
-     - 248.3 ps
-     - 412.7 ps
-     - 183.9 ps
+     - 521.7 ps
+     - 362.0 ps
+     - 273.3 ps
+     - 446.7 ps
+     - 206.6 ps
 
 These are clock-to-output figures at 10 fF with the clock insertion
-included, from the views of run 007. The models' figures come from OpenSTA
+included, from the views of run 017. The models' figures come from OpenSTA
 with each model alone, the block's from its final database and SPEF.
 
 Before it ends, ``make views`` checks its own results and fails on any
@@ -552,7 +558,7 @@ The following are therefore estimates and not corner figures:
 * every setup and hold slack inside the block that starts or ends at an SRAM
   pin at SS or FF, and with it the block's closure on those paths
 * the macros' power (1.6 and 0.4 mW each, fixed and not taken from a model),
-  and so part of the 120.4 mW total and of the IR drop of run 008
+  and so part of the 121.17 mW total and of the IR drop of run 014
 
 No port path passes through an SRAM, since the matrix bus is registered at
 the port, the other inputs end at registers and every output is driven from
@@ -562,7 +568,52 @@ on the kit's characterized cells alone.
 Late-kit ECO
 ------------
 
-To be filled from the ECO run: the cells that the late kit bans or changes,
-the instances that the ECO replaced or moved, the change in slack, pins and
-insertion delays, and the views of ``build/hmc/eco/views`` that replace those
-above.
+The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
+``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
+M4 and 5% on M5 to M7. The frozen design held none of the banned cells. The
+ECO (``make eco``, run 018) ran on the frozen final database of run 017 with
+the late kit's extraction and added two buffers, and changed nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Why
+   * - ``wire17755``
+     - ``HB1xp67_ASAP7_75t_R``
+     - one net over the slew limit with the raised capacitance
+   * - ``hold17756``
+     - ``HB4xp67_ASAP7_75t_R``
+     - hold at FF on the scan input of a register of ``intake.lanes[3]``
+
+That is 2 of the frozen design's 80,380 logic instances (``make eco-count``);
+no instance was removed, resized or moved, and refill took out and put back
+fill cells around the two buffers. Ports, pins, outline, grid and macros are
+those of the frozen design, so the abstract and the bump map above hold
+unchanged.
+
+With the late kit, setup at SS is +11.7 ps in mode ``func`` (+22.8 ps in the
+frozen design with the installed kit) and hold at FF +4.4 ps. The clock
+insertion rises by 4 to 6 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (spread)
+     - Insertion at FF (spread)
+   * - ``core_clk``
+     - 377.1 ps (338.9 to 420.1)
+     - 236.5 ps (220.4 to 269.0)
+   * - ``word_clk``
+     - 223.0 ps (211.1 to 230.1)
+     - 143.8 ps (133.3 to 152.7)
+   * - ``hclk``
+     - 164.5 ps (151.9 to 173.9)
+     - 107.7 ps (96.8 to 115.5)
+
+Take the ECO's views from ``build/hmc/eco/views`` (``make eco-views``): they
+replace those of the frozen design. The late kit changes no cell's timing
+tables, only which cells may be used, so its models are written with the
+same Liberty files and the ECO's late-kit SPEF.

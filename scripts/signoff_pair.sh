@@ -60,7 +60,14 @@ else
   failed="$failed hmc_eco"
 fi
 
-for name in bumps scan-sim xcheck xcheck-netlist views eco-views; do
+for name in bumps scan-sim xcheck xcheck-netlist views; do
+  step "$name" || failed="$failed $name"
+done
+for name in eco-scan-sim eco-xcheck-netlist eco-views; do
+  if [ "$eco_built" -eq 0 ]; then
+    failed="$failed $name"
+    continue
+  fi
   step "$name" || failed="$failed $name"
 done
 
