@@ -346,6 +346,44 @@ if {$open} {
 }
 }
 
+# Destroy the wires of the nets that share a cell with a net to be routed,
+# so that the router places both sides of the cell's pins together. Against
+# a held net the router saw nothing wrong where sign-off found M2 corner
+# spacing between two input pins of one cell (run 018), and two input pins
+# of one cell are where most of its markers arise (run 012). Clock nets,
+# nets with a non-default rule, nets with more than eight pins and nets
+# without guides keep their wires.
+set reroute_neighbours 0
+proc destroy_neighbour_wires {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" \
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open $net
+    }
+  }
+  set destroyed {}
+  foreach net $open {
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set neighbour [$other getNet]
+        if {$neighbour eq "NULL" || $neighbour eq $net || [$neighbour getWire] eq "NULL"} {
+          continue
+        }
+        if {[$neighbour getSigType] in {POWER GROUND CLOCK} || [$neighbour isSpecial]
+            || [$neighbour getNonDefaultRule] ne "NULL" || ![llength [$neighbour getGuides]]
+            || [llength [$neighbour getITerms]] + [llength [$neighbour getBTerms]] > 8} {
+          continue
+        }
+        odb::dbWire_destroy [$neighbour getWire]
+        lappend destroyed [$neighbour getName]
+      }
+    }
+  }
+  return $destroyed
+}
+
 # Route the changed nets in detail in a session of its own, which writes
 # the routed database and any views listed, and fills first if fill cells
 # are given. A pin that the router finds no access to (DRT-1231) is on a net
@@ -353,6 +391,10 @@ if {$open} {
 # runs again.
 proc route_changed_nets {name placed routed report threads views fill_cells} {
   set block [ord::get_db_block]
+  if {$::reroute_neighbours} {
+    set neighbours [destroy_neighbour_wires]
+    puts "$name: wires of [llength $neighbours] neighbouring nets destroyed: [join [lrange $neighbours 0 9] {, }]"
+  }
   for {set round 1} {$round <= 3} {incr round} {
     write_db $placed
     file delete $report $routed

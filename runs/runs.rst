@@ -162,3 +162,21 @@ record of each run is in this folder under the run's number.
      -
      - 3 nets left unrouted; 86 cells changed
      -
+   * - 017
+     - 0db3888, on run 014's routed database
+     - repair and finishing stages; full sign-off run, SIGNOFF PASS
+     - +22.8 (SS, extracted)
+     - 0.0
+     - +17.8 SS, +4.1 FF
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 80,360 cells (run 014's DEF and netlist)
+   * - 018
+     - 0db3888, on run 017
+     - late-kit ECO and its views
+     - +11.7 (SS, late kit)
+     - 0.0
+     - +18.8 SS, +4.4 FF
+     -
+     - 0 router markers; 2 cells added
+     - 80,362 cells
