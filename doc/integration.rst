@@ -589,7 +589,9 @@ the late kit's extraction and added two buffers, and changed nothing else:
 
 That is 2 of the frozen design's 80,380 logic instances (``make eco-count``);
 no instance was removed, resized or moved, and refill took out and put back
-fill cells around the two buffers. Ports, pins, outline, grid and macros are
+fill cells around the two buffers. Besides the buffers' own nets, the ECO
+rerouted 25 signal nets that share a cell with them; no clock net was
+rerouted. Ports, pins, outline, grid and macros are
 those of the frozen design, so the abstract and the bump map above hold
 unchanged.
 
@@ -607,13 +609,16 @@ insertion rises by 4 to 6 ps at SS:
      - 377.1 ps (338.9 to 420.1)
      - 236.5 ps (220.4 to 269.0)
    * - ``word_clk``
-     - 223.0 ps (211.1 to 230.1)
-     - 143.8 ps (133.3 to 152.7)
+     - 222.6 ps (210.6 to 229.7)
+     - 143.4 ps (132.9 to 152.4)
    * - ``hclk``
      - 164.5 ps (151.9 to 173.9)
      - 107.7 ps (96.8 to 115.5)
 
-Take the ECO's views from ``build/hmc/eco/views`` (``make eco-views``): they
-replace those of the frozen design. The late kit changes no cell's timing
+The ECO is not signed off yet: its sign-off run passes every check but
+``routing``, which finds two M2 corner-spacing markers in its rerouted nets
+(run 018). Its views are written and checked, and will be written again when
+its routing is mended. Take the ECO's views from ``build/hmc/eco/views``
+(``make eco-views``): they replace those of the frozen design. The late kit changes no cell's timing
 tables, only which cells may be used, so its models are written with the
 same Liberty files and the ECO's late-kit SPEF.

@@ -1,15 +1,15 @@
 Run 018: the late-kit ECO on the frozen final database
 ======================================================
 
-``make eco`` at commit 0db3888 on the final database of run 017 (the layout
+``make eco`` on the final database of run 017 (the layout
 of run 014), with the late kit built by ``make latekit``: the 15 banned cells
 (``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and ``OAI333xp33`` in
 the L, R and SL flavours) marked ``dont_use`` in all 72 Liberty files, and
 wire capacitance raised by 8% on M1 to M4 and 5% on M5 to M7 in the
 extraction rules and the layer RC. The frozen database holds none of the
-banned cells. The ECO ran in two sessions, with 4 threads for timing and 12
-for routing, while the sign-off run of run 017 used 9 cores; it took 23
-minutes.
+banned cells. The ECO ran twice: at commit 0db3888, and at commit ac3ba4e
+after its first sign-off run. Each ran in two sessions, with 4 threads for
+timing and 12 for routing, and took 23 and 24 minutes.
 
 .. code-block:: text
 
@@ -57,7 +57,7 @@ repair changed nothing.
 The raised capacitance cost 11.1 ps of setup at SS, against the 8.5 ps that
 run 013 measured on run 007 and the 26.7 ps of the plan's estimate.
 
-``make eco-count`` against the frozen database:
+``make eco-count`` against the frozen database, the same for both runs:
 
 .. code-block:: text
 
@@ -72,9 +72,86 @@ run 013 measured on run 007 and the 26.7 ps of the plan's estimate.
 The physical changes are fill cells that refill took out of and put back
 around the two new buffers.
 
-On the ECO's netlist, ``make eco-scan-sim`` shifted all 16 chains at their
-recorded lengths and inversions (SCAN PASS: 16 chains), and ``make
+First sign-off run
+------------------
+
+``signoff run signoff/hmc_eco.toml --record -j 6`` on the first ECO ended in
+SIGNOFF FAIL after 95 minutes, on three checks, while the frozen design's
+sign-off and then a routing experiment shared the machine:
+
+.. code-block:: text
+
+   FAIL  routing  fail rules/Corner_Spacing/M2: 1 ... _002226_ and net17739 at 127.179 21.195 um
+   FAIL  drc      fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+                  at (127.18, 21.20) in hmc; stock blocks have none
+   FAIL  rtl      fail registers: 7504 of 16945 registers' next states differ from the RTL
+   PASS  the other 25 checks, among them frozen, slack, electrical, clocks, ir,
+         gatesim, lvs and goals (eco_changed_pct 0.0025)
+
+The marker lies between ``net17739``, the net from the new slew buffer to
+input ``C`` of the cell ``_062802_`` (an ``AND4x1``), and ``_002226_``, the
+held net on its input ``B``, 54 nm away. The router reported no marker, and
+OpenROAD's own checker (``drt::check_drc`` over a box around the spot) found
+none there either, with every net back to normal. Two input pins of one cell
+are where the router's markers gather (run 012); holding one side fixed left
+the router only the other to move. The ECO now destroys the wires of each
+net that shares a cell with a net to be routed, and routes them together
+(commit ac3ba4e): 8 nets in the design step and 17 in the timing step; clock
+nets, nets with a non-default rule, nets of more than eight pins and nets
+without guides keep their wires. The repair stage of the frozen flow keeps
+its behaviour, which passed sign-off in runs 014 and 017.
+
+The ``rtl`` check of that run disagrees with itself: 473 RTL registers and
+76 netlist registers are reported without a partner under the same names,
+and the netlist's register names equal those of the frozen design, where the
+check passes. The machine was out of memory shortly before (under 2.5 GB
+free, when the routing experiment was stopped). ``signoff run
+signoff/hmc_eco.toml --only rtl`` on the same ECO database, alone on the
+machine, passed 7 of 7 in 10 minutes. The cause is not found; the full run
+below is the verdict.
+
+Second ECO and its sign-off
+---------------------------
+
+The second ECO added the same two buffers, with 0 router markers in both
+steps, and the same timing as the first (setup +11.73 ps at SS, hold
++4.40 ps at FF, late kit). ``make clocks`` on it gives ``core_clk`` 377.1 ps
+of mean insertion and 81.1 ps of skew at SS, ``word_clk`` 222.6 and 19.1 ps,
+``hclk`` 164.5 and 22.0 ps.
+
+On the second ECO's netlist, ``make eco-scan-sim`` shifted all 16 chains at
+their recorded lengths and inversions (SCAN PASS: 16 chains), and ``make
 eco-xcheck-netlist`` passed from all-zero, all-one and random flop states
-(XCHECK PASS in each). ``make eco-views`` wrote and checked the ECO's views
-in 15 minutes; its models lie from -3.2% to +20.4% of the block's late
-arrival, and at FF up to 73.3 ps above its early one (``ol_valid[3]``).
+(XCHECK PASS in each). ``make eco-views`` wrote and checked its views in 18
+minutes; the models lie from -3.2% to +20.4% of the block's late arrival, and
+at FF up to 73.3 ps above its early one (``ol_valid[3]``).
+
+``signoff run signoff/hmc_eco.toml --record -j 10`` at commit ac3ba4e on the
+second ECO, beside the CI rehearsal, ended in SIGNOFF FAIL after 68 minutes:
+
+.. code-block:: text
+
+   PASS  lock design size structure equiv frozen grid lvs placement crossings
+   PASS  electrical parasitics slack corners macros coverage bench exceptions
+   PASS  constrained clocks sdc power gatesim ir drc mutants rtl goals
+   FAIL  routing  fail rules/Corner_Spacing/M2: 2 ...: _001264_ and net4879 at
+         242.293 130.851 um, _029530_ and _029531_ at 245.209 155.079 um
+   figures: setup_slack_ns=0.011734 hold_slack_ns=0.004402 power_mw=121.49
+            eco_changed_pct=0.0024882
+   SIGNOFF FAIL hmc_eco (not signed off): 28 passed; failed: routing
+
+``rtl`` passes on the full run this time (7 of 7), as it did alone, so the
+first run's ``rtl`` failure did not come from the design. Static IR drop is
+1.96% on VDD and 2.28% on VSS at 121.49 mW, clock slew 37.1 ps at TT and
+``core_clk`` port skew 36.4 ps at SS.
+
+The first marker is gone, and two new ones stand further out: ``_001264_``
+and ``_029530_`` are among the 17 nets that the timing step rerouted beside
+the hold buffer, and ``net4879`` and ``_029531_`` were held. OpenROAD's
+checker (``drt::check_drc`` over a box around each spot of the finished
+database) reports both as corner spacing on M2, while the router, which saw
+the held nets as special wires, reported none. Rerouting the neighbours moved
+the conflict outwards and did not remove it. The markers stay listed in
+``signoff/pending``; checking the routed nets' surroundings with OpenROAD's
+checker after routing, and routing again the nets of each marker together,
+is the next attempt.

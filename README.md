@@ -8,60 +8,59 @@ macros, and sends whole events in tag order over four 64-bit output lanes at
 400 MHz. It is built on ASAP7 as one flat block named `hmc`, with an AHB-Lite
 register slave on a 250 MHz fabric clock.
 
-![Routed layout, run 014](runs/014_routed_layout.png)
+![Routed layout, runs 014 and 017](runs/014_routed_layout.png)
 
-The design is not signed off. RTL is frozen at commit df02496. The flow runs
-from RTL to GDS from make. Its second pass (run 014, the flow of commit
-222282a with the repair stage of commit 0649ea1) routes clean and, on the
-final database, passes the sign-off command's slack, clocks, electrical,
-routing, DRC, LVS, power, IR, equivalence and `rtl` checks: setup and hold are
-met in both modes at SS, TT and FF (+22.8 ps of setup at SS), and static IR
-drop is 1.96% on VDD and 2.27% on VSS. Flops keep their RTL register names,
-the power grid was resized for IR and no longer stacks vias from M5 to M8,
-the tree stage strengthens the clock gates, splits wide leaf nets and
-balances gated branches, and a repair stage on the routed wires closed the
-last hold misses. Crossings, structure, size, placement, grid, macros,
-parasitics, corners and the constraint checks pass on it too. Gate-level simulation and the full
-sign-off run in one piece are next.
-The late-kit ECO is scripted but has not completed a run. Every miss stands
-in `signoff/pending`.
+The frozen design is signed off: `signoff run signoff/hmc.toml` gives
+SIGNOFF PASS in one piece on the final database of run 017 (the flow of
+commit 0db3888, on the routed database of run 014), with its figures in
+`runs/signoff.csv`. Setup and hold are met in both modes at SS, TT and FF
+(+22.8 ps of setup at SS), static IR drop is 1.96% on VDD and 2.27% on VSS,
+and DRC, LVS, equivalence and the `rtl` comparison pass. RTL is frozen at
+commit df02496. The late-kit ECO (run 018) added 2 instances to the frozen
+database and keeps +11.7 ps of setup at SS with the late kit's
+capacitance. The ECO is not signed off: its sign-off run passes 28 checks
+and fails `routing` on two M2 corner-spacing markers between nets that the
+ECO rerouted and nets it held in place (listed in `signoff/pending`, so that
+its verdict is SIGNOFF OPEN). Not yet run: one `make signoff` from a clean
+checkout, which is the release run, so release 1.0 is open.
 
 ## Targets
 
-Figures come from the runs named in the last column, whose records are in
-`runs/`: runs 001 and 002 at commit 2db4f83; run 007, the flow of commit
-6be801a with the sign-off command's slack, clocks, electrical, routing and
-LVS checks on its clean routed database; run 008, the full sign-off command on
-the final database of run 006 with the configuration of commit a0522ec; run
-009, sign-off DRC on run 007; runs 010, 011 and 013, scratch analyses at
-commits cfb8d1d, 222282a and 905560b; run 014, the flow of commit 222282a
-with the repair stage of commit 0649ea1, and the sign-off command's checks
-named in its record on its final database; runs 015 and 016, the ECO script
-of commits 231c7a8 and fcb05ba on run 007; and the bench, coverage and mutant figures from the sign-off command's
-function checks, which CI runs.
+Figures come from the runs named in the column heads and cells, whose records are in
+`runs/`: runs 001 and 002 at commit 2db4f83; runs 010, 011 and 013, scratch
+analyses at commits cfb8d1d, 222282a and 905560b; run 014, the flow of commit
+222282a with the repair stage of commit 0649ea1; run 017, the repair and
+finishing stages of commit 0db3888 on run 014's routed database, which gave
+run 014's DEF and netlist unchanged, and the full sign-off run at that commit;
+run 018, the ECO of commit ac3ba4e on run 017 and its sign-off run
+at that commit; and the bench, coverage and mutant figures from the sign-off command's
+function checks, which CI runs. "Frozen" is the design that make builds from
+the RTL, "ECO" the late-kit ECO on it, judged with the late kit's Liberty and
+extraction rules.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen (run 017) | ECO (run 018) |
 |---|---|---|---|
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +22.8 ps, extracted; met at every corner in both modes (sign-off `slack`) | run 014 |
-| Hold at SS, TT and FF | WNS at least 0 | met at every corner in both modes (sign-off `slack`); +4.1 ps at FF in the flow | run 014 |
-| Mode shift | setup and hold met | met at every corner | run 014 |
-| Slew | 320 ps | met on every pin at every corner (sign-off `electrical`) | run 014 |
-| Clock slew and port skew | 60 ps; 45 ps | 36.0 ps worst at TT; `core_clk` port skew 35.6 ps at SS (sign-off `clocks`) | run 014 |
-| Clock skew, `core_clk` | reported | 81.7 ps at SS over 16,255 registers, mean insertion 371.1 ps (run 007: 110.4 ps, 387.0 ps) | run 014 |
-| Late-kit wire capacitance | margin for the ECO | on run 007: setup +25.5 to +17.0 ps at SS, FF hold -2.4 to -3.3 ps, 9 slews over 320 ps, extracted | run 013 |
-| Outline | 41,650 to 42,500 um2 | 250.128 x 168.210 um, 42,074 um2 | runs 002, 014 |
-| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized; 80,360 cells in the final netlist, taps and fill left out | runs 001, 014 |
-| Starting utilization | 52% | 52.0% (55.0% after scan swap); 60.6% routed, fill left out | runs 002, 014 |
-| SLVT share | at most 25% of cells | 0.00% of 80,360 | run 014 |
-| Static IR drop per rail | at most 3% | 1.96% on VDD, 2.27% on VSS at 121.17 mW (sign-off `ir`) | run 014 |
-| Comparison with the RTL | every register paired | `rtl` and `equiv` pass | run 014 |
-| DRC | no class beyond a stock block's | passes on 89 sampled windows (sign-off `drc`); run 007 had M6.W.2 (152) and V7.M7.EN.1 (9) from the old grid's via stacks | runs 009, 014 |
-| Intake rate | at least 1.0 core per cycle | 1.0 | bench `test=workload` |
-| Drain rate | at least 256 bits per word cycle | 256 | bench `test=workload` |
-| Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops; shift simulation passes on the final netlist | runs 002, 014 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off `coverage` |
-| Late-kit ECO | no banned cell, at most 5% of instances | no banned cell in the frozen database of run 007; ECO runs on it changed up to 98 instances (0.12%) and stopped, on hold and then on 3 unrouted nets | runs 013, 015, 016 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 28 checks pass, `routing` fails (2 markers); OPEN with the pending row |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +22.8 ps (sign-off `slack`, 42 of 42) | +11.7 ps (sign-off `slack`, late kit) |
+| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | met in both modes; +4.4 ps at FF (`slack`) |
+| Mode shift | setup and hold met | met at every corner | met at every corner (`slack`) |
+| Slew | 320 ps | met on every pin at every corner (`electrical`) | met (`electrical`); one net over it before the ECO, buffered |
+| Clock slew and port skew | 60 ps; 45 ps | met (`clocks`): 36.0 ps worst clock slew at TT, `core_clk` port skew 35.6 ps at SS | met: 37.1 ps worst clock slew at TT, `core_clk` port skew 36.4 ps at SS |
+| Clock skew, `core_clk` | reported | 81.7 ps at SS over 16,255 registers, mean insertion 371.1 ps (run 007: 110.4, 387.0 ps) | 81.1 ps, 377.1 ps |
+| Outline | 41,650 to 42,500 um2 | 250.128 x 168.210 um, 42,074 um2 | unchanged |
+| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized (run 001); 80,360 in the final netlist, taps and fill left out | 80,362 (2 buffers added; 25 neighbouring nets rerouted) |
+| Starting utilization | 52% | 52.0% (55.0% after scan swap, run 002); 60.6% routed, fill left out | 60.6% |
+| SLVT share | at most 25% of cells | 0.00% | 0.00% (both added cells are RVT) |
+| Static IR drop per rail | at most 3% | 1.96% on VDD, 2.27% on VSS at 121.17 mW (`ir`, `power`) | 1.96% on VDD, 2.28% on VSS at 121.49 mW |
+| Comparison with the RTL | every register paired | `rtl` and `equiv` pass | `rtl`, `equiv` and `frozen` (logic, ports, pins, outline kept) pass |
+| DRC and LVS | no class beyond a stock block's; match | pass on 89 sampled windows; pass | DRC passes on 89 sampled windows, LVS passes; `routing` finds 2 M2 corner-spacing markers |
+| Late-kit ECO | no banned cell, at most 5% of instances changed | no banned cell in the frozen database | 2 of 80,380 logic instances (0.00%), no banned cell (`make eco-count`) |
+| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | same RTL |
+| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | same RTL |
+| Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops; shift simulation passes on the final netlist (run 014) | shift simulation passes |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 (`mutants`) | same RTL |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches (`coverage`) | same RTL |
+| `make signoff` run time | within six hours from a clean checkout | not yet run in one piece; estimated at about 5.7 hours from the stage times of runs 014, 017 and 018, of which detailed routing is about 3 | |
 
 ## Closed and open
 
@@ -69,56 +68,50 @@ Closed:
 
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
   table (`doc/design_review.rst`) and integration notes
-  (`doc/integration.rst`)
+  (`doc/integration.rst`, figures from runs 014, 017 and 018)
 - reference model and decoder (`model/`) with 35 tests
 - RTL of every unit at full size, four lanes, with scan ports; frozen at
   commit df02496
 - self-checking top-level bench of eleven runs, one of them in test mode: the
   sign-off command's `design`, `bench`, `coverage` and `mutants` checks pass
-  and run in CI, and `gatesim` passes the bench on the final netlist of run 008
+  and run in CI, and `gatesim` passes the bench on the final netlist
 - constraints for modes `func` and `shift`, the crossings listed with their
-  schemes (the `crossings` check passes on the final database of run 008), and the bump
-  feed points for IR (`signoff/hmc.bumps.toml`, made by `make bumps`)
+  schemes, and the bump feed points for IR (`signoff/hmc.bumps.toml`, made by
+  `make bumps`)
 - the flow from RTL to GDS from make: scan swap and stitching, clock trees
-  and timing repair at SS and FF, global and detailed routing, fill, final
-  database, DEF, netlist, SPEF and GDS, and the layout picture; the placement
-  of run 007 routes with no marker in 163 minutes
-- the full sign-off run on a routed database in both modes (run 008):
-  equivalence, crossings, placement, grid, power, parasitics, corners,
-  macros and gate-level simulation pass
-- register names: synthesis keeps each flop's RTL name, and the `rtl` and
-  `equiv` checks pass on the routed database of run 014
-- the second pass (run 014): clean routing, a repair stage on the routed
-  wires, setup, hold, slew, clocks, routing, DRC, LVS, power and IR drop
-  passing
-  sign-off, and the scan shift and four-state simulations passing
-- the late kit set-up (`make latekit`), the ECO change count (`make
-  eco-count`) and the hand-off views (`make views`), each seen to fail on a
-  damaged input (run 003); the ECO's sign-off configuration
-  (`signoff/hmc_eco.toml`) is validated but has not run
+  and timing repair at SS and FF, global and detailed routing, a repair stage
+  on the routed wires in two steps, fill, final database, DEF, netlist, SPEF
+  and GDS, and the layout picture
+- the frozen design's full sign-off run: SIGNOFF PASS on the final database
+  of run 017, with `--record`
+- the late-kit ECO's scripts (`make latekit eco eco-count`): two buffers with
+  no router marker, no banned cell, 2 of 80,380 instances; its scan and
+  four-state simulations and its views pass (its routing is open, below)
+- the hand-off views of both designs (`make views`, `make eco-views`), each
+  written and checked
+- `make signoff`, which builds both designs and signs each off as soon as it
+  is built (`scripts/signoff_pair.sh`, its verdict logic tested with stub
+  commands)
 - own checks, each seen to fail on a damaged input (run 003): `make check`,
   `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make clocks`,
-  `make vt`, `make bumps` and `make ir`; on the final netlist the scan and
-  four-state simulations pass
+  `make vt`, `make bumps`, `make ir`, `make latekit`, `make eco-count` and
+  `make views`
 
 Open:
 
-- on the database of run 014: the full sign-off run; then
-  `make signoff` from a clean checkout for both the frozen design and the
-  ECO
-- the late-kit ECO: a first run changed 98 instances (0.12%) with no banned
-  cell and routed clean, but hid hold misses because design repair split
-  nets whose old parasitics hold repair then used (run 015); in two
-  sessions the hidden misses showed and were buffered, but three nets were
-  left unrouted (run 016); its change count and sign-off follow
-- the repair stage has the same hazard as the ECO's first run when design
-  repair changes nets; on run 014 it changed none
+- the late-kit ECO's routing: sign-off finds M2 corner spacing between a net
+  that the ECO routed and a held net on the next pin of the same cell, which
+  the router and OpenROAD's own checker do not flag; a first run left 1
+  marker, a second run that also reroutes the nets sharing a cell with the
+  new ones left 2 further out (run 018)
+- one `make signoff` from a clean checkout, for both designs with the
+  project's own scripts, recorded in `runs/`; then release 1.0
 - detailed routing's run time: 163 minutes in run 007 and 191 in run 014 on a
-  shared machine; most first-iteration markers sit between two input pins of
-  one cell, which the router's first iteration places on one M2 track (run
-  012), and no setting tried removes them
-- the hand-off views and integration notes for the database of run 014
-- release 1.0
+  shared machine, against about half that asked; most first-iteration markers
+  sit between two input pins of one cell, which the router's first iteration
+  places on one M2 track (run 012), and no setting tried removes them
+- the own figures in `signoff/pending`: utilization, SLVT share, clock skew,
+  scan shift, four-state reset and the ECO's change count, each with its run
 
 ## Build and test
 
@@ -131,7 +124,8 @@ The test command, which CI runs:
 
     make test
 
-It runs the model tests, `signoff run signoff/hmc.toml --only
+It runs the model tests, the test of the sign-off driver's verdict logic
+with stub commands, `signoff run signoff/hmc.toml --only
 lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with the floorplan and scan check and `signoff run --early` on the
 placed database.
@@ -144,17 +138,20 @@ the content of its inputs or settings changes:
 
 The late-kit ECO works on the frozen final database, in `build/hmc/eco/`:
 
-    make latekit eco eco-count
+    make latekit eco eco-count eco-scan-sim eco-xcheck-netlist
 
 `make views` writes the hand-off views of the frozen design (and `make
 eco-views` those of the ECO), and `make ir` analyses static IR drop with the
 instance power of the last sign-off run.
 
-`make signoff` rebuilds the frozen design and the ECO to GDS, checks the bump
-feed points, runs the project's own simulations, the ECO's change count and
-the views, then runs `signoff run` on `signoff/hmc.toml` and
-`signoff/hmc_eco.toml` side by side, and fails at the end if any step failed
-or a verdict is not SIGNOFF PASS. It takes hours.
+`make signoff` rebuilds the frozen design to GDS and starts its sign-off
+run, then builds the late kit, the ECO and its change count and starts the
+ECO's sign-off run beside the first, and meanwhile checks the bump feed
+points and runs the project's own simulations and the views of both designs
+(`scripts/signoff_pair.sh`). It fails at the end if any step failed or a
+verdict is not SIGNOFF PASS. From an empty build folder it is estimated at
+about six hours from the stage times of runs 014, 017 and 018; it has not yet
+run in one piece.
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
