@@ -25,10 +25,11 @@ set modes {func shift}
 set eco_dir $build_dir/eco
 set reports $build_dir/reports
 
-# Repair with the late kit's parasitics and the banned cells excluded, and
-# reroute the nets beside each changed net's pins; the design step ends the
-# session here
+# Repair with the late kit's parasitics and the banned cells excluded,
+# reroute the nets beside each changed net's pins, and check the
+# surroundings of the routed nets; the design step ends the session here
 set reroute_neighbours 1
+set check_routed_nets 1
 routed_repair_step eco [repair_step] $build_dir/6_final.odb $rules $eco_dir $banned
 set block [ord::get_db_block]
 

@@ -349,8 +349,9 @@ if {$open} {
 # Destroy the wires of the nets that share a cell with a net to be routed,
 # so that the router places both sides of the cell's pins together. Against
 # a held net the router saw nothing wrong where sign-off found M2 corner
-# spacing between two input pins of one cell (run 018), and two input pins
-# of one cell are where most of its markers arise (run 012). Clock nets,
+# spacing between two input pins of one cell (run 018), which OpenROAD's
+# checker does not report either, and two input pins of one cell are where
+# most of the router's markers arise (run 012). Clock nets,
 # nets with a non-default rule, nets with more than eight pins and nets
 # without guides keep their wires.
 set reroute_neighbours 0
@@ -384,17 +385,146 @@ proc destroy_neighbour_wires {} {
   return $destroyed
 }
 
+
+# Check the surroundings of the nets that a route session routed with
+# OpenROAD's own checker, once every net has its wires back. Against a held
+# net the router applies no corner spacing: two markers of M2 corner spacing
+# stood between routed and held nets in run 018, which this checker reports
+# on the finished database and the router did not. The session defines
+# check_nets and marker_file first; each marker that touches a routed net is
+# written as its type and nets.
+set check_routed {
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set pshape [odb::new_dbWirePathShape]
+set boxes {}
+foreach name $check_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set x1 1e12
+  set y1 1e12
+  set x2 -1e12
+  set y2 -1e12
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      set x1 [expr {min($x1, [$shape xMin])}]
+      set y1 [expr {min($y1, [$shape yMin])}]
+      set x2 [expr {max($x2, [$shape xMax])}]
+      set y2 [expr {max($y2, [$shape yMax])}]
+    }
+  }
+  lappend boxes [list [expr {int($x1) - 1000}] [expr {int($y1) - 1000}] [expr {int($x2) + 1000}] [expr {int($y2) + 1000}]]
+}
+# Join overlapping boxes
+set joined 1
+while {$joined} {
+  set joined 0
+  set merged {}
+  foreach box $boxes {
+    lassign $box c1 d1 c2 d2
+    set placed_in 0
+    for {set i 0} {$i < [llength $merged]} {incr i} {
+      lassign [lindex $merged $i] a1 b1 a2 b2
+      if {$c1 <= $a2 && $a1 <= $c2 && $d1 <= $b2 && $b1 <= $d2} {
+        lset merged $i [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+        set placed_in 1
+        set joined 1
+        break
+      }
+    }
+    if {!$placed_in} {
+      lappend merged $box
+    }
+  }
+  set boxes $merged
+}
+# Check each box. The checker cuts wires at a box's edge and reports their
+# ends there, so markers within 0.5 um of an edge are left out; each box
+# reaches 1 um beyond the wires that it covers.
+set dbu [$block getDbUnitsPerMicron]
+set markers {}
+set index 0
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  set file $marker_file.$index
+  incr index
+  drt::check_drc -box $box -output_file $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {whole type sources bx1 by1 bx2 by2} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    if {$bx1 * $dbu < $x1 + $dbu / 2 || $by1 * $dbu < $y1 + $dbu / 2 || $bx2 * $dbu > $x2 - $dbu / 2 || $by2 * $dbu > $y2 - $dbu / 2} {
+      continue
+    }
+    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    set touched 0
+    foreach name $nets {
+      if {$name in $check_nets} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      lappend markers [list $type $nets [format "%.3f %.3f" $bx1 $by1]]
+    }
+  }
+}
+set channel [open $marker_file w]
+foreach marker $markers {
+  puts $channel $marker
+}
+close $channel
+puts "route: [llength $markers] markers from the checker around [llength $check_nets] routed nets in [llength $boxes] boxes"
+}
+
 # Route the changed nets in detail in a session of its own, which writes
 # the routed database and any views listed, and fills first if fill cells
 # are given. A pin that the router finds no access to (DRT-1231) is on a net
 # whose old wires block it: those wires are destroyed here and the route
 # runs again.
+# Check a routed database around the nets named, in a session of its own:
+# in the route session the checker keeps the router's view of the held nets
+# as special wires, and found none of the two markers of run 018 there
+proc check_routed_database {name routed check_nets threads} {
+  set marker_file $routed.markers
+  file delete $marker_file
+  lassign [run_session $name "read_db $routed\nset_thread_count $threads\nset block \[ord::get_db_block\]
+set check_nets [list $check_nets]\nset marker_file [list $marker_file]\n$::check_routed"] failed log
+  if {$failed || ![file exists $marker_file]} {
+    error "checking the routed nets failed, see $log"
+  }
+  set channel [open $marker_file]
+  set found [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
+  close $channel
+  return $found
+}
+
+# Names of the signal nets with pins to join and no wires
+proc open_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" \
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Whether a route session checks the routed nets' surroundings afterwards
+set check_routed_nets 0
+
 proc route_changed_nets {name placed routed report threads views fill_cells} {
   set block [ord::get_db_block]
   if {$::reroute_neighbours} {
     set neighbours [destroy_neighbour_wires]
     puts "$name: wires of [llength $neighbours] neighbouring nets destroyed: [join [lrange $neighbours 0 9] {, }]"
   }
+  set check_nets [open_net_names]
   for {set round 1} {$round <= 3} {incr round} {
     write_db $placed
     file delete $report $routed
@@ -434,8 +564,35 @@ $finish
 write_db $routed
 }]] failed log
     if {!$failed && [file exists $routed]} {
-      file delete $placed
-      return [count_markers $report]
+      set found {}
+      if {$::check_routed_nets} {
+        set found [check_routed_database ${name}_check $routed $check_nets $threads]
+      }
+      if {![llength $found] || $round == 3} {
+        file delete $placed
+        foreach marker $found {
+          puts "$name: [lindex $marker 0] at [lindex $marker 2] between [join [lindex $marker 1] {, }] is left"
+        }
+        return [expr {[count_markers $report] + [llength $found]}]
+      }
+      # Route the nets of each marker again, together
+      foreach marker $found {
+        lassign $marker type nets where
+        puts "$name: $type at $where between [join $nets {, }]; routing them again"
+        foreach net_name $nets {
+          set net [$block findNet $net_name]
+          if {$net eq "NULL"} {
+            error "$name: the checker names a net $net_name that the database does not hold"
+          }
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          if {$net_name ni $check_nets} {
+            lappend check_nets $net_name
+          }
+        }
+      }
+      continue
     }
     set channel [open $log]
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $channel]]]
