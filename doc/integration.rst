@@ -590,8 +590,8 @@ the late kit's extraction and added two buffers, and changed nothing else:
 That is 2 of the frozen design's 80,380 logic instances (``make eco-count``);
 no instance was removed, resized or moved, and refill took out and put back
 fill cells around the two buffers. Besides the buffers' own nets, the ECO
-rerouted 25 signal nets that share a cell with them; no clock net was
-rerouted. Ports, pins, outline, grid and macros are
+rerouted 27 signal nets: 25 that share a cell with them, and 2 that OpenROAD's
+checker found too close to rerouted ones; no clock net was rerouted. Ports, pins, outline, grid and macros are
 those of the frozen design, so the abstract and the bump map above hold
 unchanged.
 
@@ -615,10 +615,12 @@ insertion rises by 4 to 6 ps at SS:
      - 164.5 ps (151.9 to 173.9)
      - 107.7 ps (96.8 to 115.5)
 
-The ECO is not signed off yet: its sign-off run passes every check but
-``routing``, which finds two M2 corner-spacing markers in its rerouted nets
-(run 018). Its views are written and checked, and will be written again when
-its routing is mended. Take the ECO's views from ``build/hmc/eco/views``
+The ECO is not signed off yet: the full sign-off run of its second version
+passed every check but ``routing`` (two M2 corner-spacing markers in its
+rerouted nets), and the third version, which mends them, passes the routing
+and DRC checks but has not had its full run (run 018). The views in
+``build/hmc/eco/views`` come from ``make eco-views`` on the second version,
+and are written again by ``make signoff``. Take the ECO's views from ``build/hmc/eco/views``
 (``make eco-views``): they replace those of the frozen design. The late kit changes no cell's timing
 tables, only which cells may be used, so its models are written with the
 same Liberty files and the ECO's late-kit SPEF.

@@ -151,7 +151,53 @@ the hold buffer, and ``net4879`` and ``_029531_`` were held. OpenROAD's
 checker (``drt::check_drc`` over a box around each spot of the finished
 database) reports both as corner spacing on M2, while the router, which saw
 the held nets as special wires, reported none. Rerouting the neighbours moved
-the conflict outwards and did not remove it. The markers stay listed in
-``signoff/pending``; checking the routed nets' surroundings with OpenROAD's
-checker after routing, and routing again the nets of each marker together,
-is the next attempt.
+the conflict outwards and did not remove it. Third ECO: the routed nets checked
+----------------------------------
+
+At commit 10dfb88 the ECO keeps the neighbours' rerouting, and after
+each route session checks the surroundings of every routed net (its wires'
+extent and 1 um more) with OpenROAD's checker, in a session of its own on
+the written database; the nets of each marker that touches a routed net are
+routed again together, in up to three rounds. A check inside the route
+session itself, tried first, found neither marker of the second run on the
+same geometry: the checker there keeps the router's view of the held nets as
+special wires. Run alone on the second ECO's database, the check reports
+both:
+
+.. code-block:: text
+
+   {Corner Spacing} {_001264_ net4879} {242.285 130.842}
+   {Corner Spacing} {_029530_ _029531_} {245.201 155.070}
+
+``make eco`` at commit 10dfb88 (22 minutes for the timing step) added the
+same two buffers. The design step's check found nothing around its 10
+routed nets. In the timing step the check found the two markers of the second
+run around its 19 routed nets, and the second round, which routed their four
+nets again with the rest, left none around 21 nets:
+
+.. code-block:: text
+
+   route: 2 markers from the checker around 19 routed nets in 1 boxes
+   eco: Corner Spacing at 242.285 130.842 between _001264_, net4879; routing them again
+   eco: Corner Spacing at 245.201 155.070 between _029530_, _029531_; routing them again
+   route: 0 markers from the checker around 21 routed nets in 1 boxes
+   eco: 0 router markers
+   func SS: setup WNS 11.73 ps; func FF: hold WNS 4.40 ps (late kit)
+   eco_count: 2 of 80380 logic instances changed (0.00%), within 5%
+
+``signoff run signoff/hmc_eco.toml --only routing,drc --out
+build/signoff/eco_routing -j 14`` on the third ECO took 15 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 767 s
+   FAIL  routing      5 of 6 items passed, 869 s
+         fail pending/rules/Corner_Spacing/M2: nothing fails under the pending row
+         hmc_eco:routing:rules/Corner_Spacing/M2: remove the row
+
+Every routing rule passes; the one failure is the pending row of the second
+ECO's markers, which is now removed. The third ECO's full sign-off run has
+not run; its other figures may differ from the second ECO's by the rerouted
+nets' wires. The repair stage of the frozen flow keeps neither the
+neighbours' rerouting nor the check, and passed sign-off's routing check in
+runs 014 and 017.

@@ -18,11 +18,14 @@ commit 0db3888, on the routed database of run 014), with its figures in
 and DRC, LVS, equivalence and the `rtl` comparison pass. RTL is frozen at
 commit df02496. The late-kit ECO (run 018) added 2 instances to the frozen
 database and keeps +11.7 ps of setup at SS with the late kit's
-capacitance. The ECO is not signed off: its sign-off run passes 28 checks
-and fails `routing` on two M2 corner-spacing markers between nets that the
-ECO rerouted and nets it held in place (listed in `signoff/pending`, so that
-its verdict is SIGNOFF OPEN). Not yet run: one `make signoff` from a clean
-checkout, which is the release run, so release 1.0 is open.
+capacitance. The ECO is not signed off yet: its sign-off run on the second
+ECO passed 28 checks and failed `routing` on two M2 corner-spacing markers
+between nets that the ECO rerouted and nets it held in place. The third ECO
+(commit 10dfb88) checks the routed nets' surroundings with OpenROAD's checker
+and routes each marker's nets again; on it the sign-off command's `routing`
+and `drc` checks pass (run with `--only`), and its full sign-off run has not
+run yet. Not yet run: one `make signoff` from a clean checkout, which is the
+release run, so release 1.0 is open.
 
 ## Targets
 
@@ -32,15 +35,15 @@ analyses at commits cfb8d1d, 222282a and 905560b; run 014, the flow of commit
 222282a with the repair stage of commit 0649ea1; run 017, the repair and
 finishing stages of commit 0db3888 on run 014's routed database, which gave
 run 014's DEF and netlist unchanged, and the full sign-off run at that commit;
-run 018, the ECO of commit ac3ba4e on run 017 and its sign-off run
-at that commit; and the bench, coverage and mutant figures from the sign-off command's
+run 018, the ECO of commits ac3ba4e and 10dfb88 on run 017, the full
+sign-off run of the first, and the routing and DRC checks of the second; and the bench, coverage and mutant figures from the sign-off command's
 function checks, which CI runs. "Frozen" is the design that make builds from
 the RTL, "ECO" the late-kit ECO on it, judged with the late kit's Liberty and
 extraction rules.
 
 | Target | Limit | Frozen (run 017) | ECO (run 018) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 28 checks pass, `routing` fails (2 markers); OPEN with the pending row |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | second ECO: SIGNOFF FAIL, 28 checks pass, `routing` fails (2 markers); third ECO: `routing` and `drc` pass with `--only`, full run not yet run |
 | Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +22.8 ps (sign-off `slack`, 42 of 42) | +11.7 ps (sign-off `slack`, late kit) |
 | Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | met in both modes; +4.4 ps at FF (`slack`) |
 | Mode shift | setup and hold met | met at every corner | met at every corner (`slack`) |
@@ -48,12 +51,12 @@ extraction rules.
 | Clock slew and port skew | 60 ps; 45 ps | met (`clocks`): 36.0 ps worst clock slew at TT, `core_clk` port skew 35.6 ps at SS | met: 37.1 ps worst clock slew at TT, `core_clk` port skew 36.4 ps at SS |
 | Clock skew, `core_clk` | reported | 81.7 ps at SS over 16,255 registers, mean insertion 371.1 ps (run 007: 110.4, 387.0 ps) | 81.1 ps, 377.1 ps |
 | Outline | 41,650 to 42,500 um2 | 250.128 x 168.210 um, 42,074 um2 | unchanged |
-| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized (run 001); 80,360 in the final netlist, taps and fill left out | 80,362 (2 buffers added; 25 neighbouring nets rerouted) |
+| Cells | about 50,000; ceiling 100,000 | 62,608 synthesized (run 001); 80,360 in the final netlist, taps and fill left out | 80,362 (2 buffers added; 27 neighbouring nets rerouted) |
 | Starting utilization | 52% | 52.0% (55.0% after scan swap, run 002); 60.6% routed, fill left out | 60.6% |
 | SLVT share | at most 25% of cells | 0.00% | 0.00% (both added cells are RVT) |
 | Static IR drop per rail | at most 3% | 1.96% on VDD, 2.27% on VSS at 121.17 mW (`ir`, `power`) | 1.96% on VDD, 2.28% on VSS at 121.49 mW |
 | Comparison with the RTL | every register paired | `rtl` and `equiv` pass | `rtl`, `equiv` and `frozen` (logic, ports, pins, outline kept) pass |
-| DRC and LVS | no class beyond a stock block's; match | pass on 89 sampled windows; pass | DRC passes on 89 sampled windows, LVS passes; `routing` finds 2 M2 corner-spacing markers |
+| DRC and LVS | no class beyond a stock block's; match | pass on 89 sampled windows; pass | second ECO: DRC and LVS pass, `routing` finds 2 M2 corner-spacing markers; third ECO: `routing` and `drc` pass |
 | Late-kit ECO | no banned cell, at most 5% of instances changed | no banned cell in the frozen database | 2 of 80,380 logic instances (0.00%), no banned cell (`make eco-count`) |
 | Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | same RTL |
 | Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | same RTL |
@@ -99,13 +102,20 @@ Closed:
 
 Open:
 
-- the late-kit ECO's routing: sign-off finds M2 corner spacing between a net
-  that the ECO routed and a held net on the next pin of the same cell, which
-  the router and OpenROAD's own checker do not flag; a first run left 1
-  marker, a second run that also reroutes the nets sharing a cell with the
-  new ones left 2 further out (run 018)
+- the late-kit ECO's full sign-off run: on the second ECO it failed only
+  `routing`, on M2 corner spacing between a net that the ECO routed and a
+  held net, which the router does not see against held wires; the third ECO
+  mends each marker that OpenROAD's checker finds after routing, and its
+  `routing` and `drc` checks pass, but the full run is still to come (run
+  018)
 - one `make signoff` from a clean checkout, for both designs with the
   project's own scripts, recorded in `runs/`; then release 1.0
+- the frozen flow's repair stage routes against held nets without the ECO's
+  check of the routed nets' surroundings; its routing passed sign-off in runs
+  014 and 017
+- the first ECO sign-off run's `rtl` failure, which came while the machine
+  was out of memory and did not repeat alone or in the second full run; its
+  cause is not found (run 018)
 - detailed routing's run time: 163 minutes in run 007 and 191 in run 014 on a
   shared machine, against about half that asked; most first-iteration markers
   sit between two input pins of one cell, which the router's first iteration
