@@ -615,12 +615,9 @@ insertion rises by 4 to 6 ps at SS:
      - 164.5 ps (151.9 to 173.9)
      - 107.7 ps (96.8 to 115.5)
 
-The ECO is not signed off yet: the full sign-off run of its second version
-passed every check but ``routing`` (two M2 corner-spacing markers in its
-rerouted nets), and the third version, which mends them, passes the routing
-and DRC checks but has not had its full run (run 018). The views in
-``build/hmc/eco/views`` come from ``make eco-views`` on the second version,
-and are written again by ``make signoff``. Take the ECO's views from ``build/hmc/eco/views``
+The ECO's full sign-off run, with the late kit's Liberty and extraction
+rules, gives SIGNOFF PASS (run 018); an earlier version of it failed only the
+routing check, on two M2 corner-spacing markers that the ECO now mends. Take the ECO's views from ``build/hmc/eco/views``
 (``make eco-views``): they replace those of the frozen design. The late kit changes no cell's timing
 tables, only which cells may be used, so its models are written with the
 same Liberty files and the ECO's late-kit SPEF.

@@ -201,3 +201,26 @@ not run; its other figures may differ from the second ECO's by the rerouted
 nets' wires. The repair stage of the frozen flow keeps neither the
 neighbours' rerouting nor the check, and passed sign-off's routing check in
 runs 014 and 017.
+
+Full sign-off run of the third ECO
+----------------------------------
+
+``signoff run signoff/hmc_eco.toml --record -j 12`` at commit a9f21ac on the
+third ECO, with its scan, four-state and views runs beside it, took 60
+minutes and ended in SIGNOFF PASS. Its figures equal the second ECO's in
+``runs/signoff.csv`` (setup 11.734 ps, hold 4.402 ps, 121.49 mW):
+
+.. code-block:: text
+
+   PASS  lock size structure design equiv placement frozen lvs crossings grid
+   PASS  parasitics electrical slack corners macros bench power coverage
+   PASS  gatesim ir drc mutants routing constrained clocks exceptions sdc rtl
+   PASS  goals (eco_changed_pct 0.0025)
+   SIGNOFF PASS hmc_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+   faults, record
+
+Static IR drop is 1.96% on VDD and 2.28% on VSS, clock slew 37.1 ps at TT and
+``core_clk`` port skew 36.4 ps at SS. On its netlist ``make eco-scan-sim``
+(SCAN PASS: 16 chains) and ``make eco-xcheck-netlist`` (XCHECK PASS from
+every start state) pass, and ``make eco-views`` wrote and checked its views
+in 15 minutes (models from -3.2% to +20.4% of the block's late arrival).

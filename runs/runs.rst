@@ -173,7 +173,7 @@ record of each run is in this folder under the run's number.
      - 80,360 cells (run 014's DEF and netlist)
    * - 018
      - 0db3888, ac3ba4e and 10dfb88, on run 017
-     - late-kit ECO in three versions; full sign-off of the second fails routing (2 markers), routing and DRC of the third pass
+     - late-kit ECO in three versions; full sign-off of the second fails routing (2 markers), of the third SIGNOFF PASS
      - +11.7 (SS, late kit)
      - 0.0
      - +18.8 SS, +4.4 FF

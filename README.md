@@ -18,14 +18,12 @@ commit 0db3888, on the routed database of run 014), with its figures in
 and DRC, LVS, equivalence and the `rtl` comparison pass. RTL is frozen at
 commit df02496. The late-kit ECO (run 018) added 2 instances to the frozen
 database and keeps +11.7 ps of setup at SS with the late kit's
-capacitance. The ECO is not signed off yet: its sign-off run on the second
-ECO passed 28 checks and failed `routing` on two M2 corner-spacing markers
-between nets that the ECO rerouted and nets it held in place. The third ECO
-(commit 10dfb88) checks the routed nets' surroundings with OpenROAD's checker
-and routes each marker's nets again; on it the sign-off command's `routing`
-and `drc` checks pass (run with `--only`), and its full sign-off run has not
-run yet. Not yet run: one `make signoff` from a clean checkout, which is the
-release run, so release 1.0 is open.
+capacitance. The ECO is signed off too: `signoff run signoff/hmc_eco.toml`
+gives SIGNOFF PASS in one piece (29 checks) on the ECO of commit 10dfb88,
+which checks the routed nets' surroundings with OpenROAD's checker and
+routes each marker's nets again (an earlier version failed `routing` on two
+M2 corner-spacing markers). Not yet run: one `make signoff` from a clean
+checkout, which is the release run, so release 1.0 is open.
 
 ## Targets
 
@@ -35,15 +33,16 @@ analyses at commits cfb8d1d, 222282a and 905560b; run 014, the flow of commit
 222282a with the repair stage of commit 0649ea1; run 017, the repair and
 finishing stages of commit 0db3888 on run 014's routed database, which gave
 run 014's DEF and netlist unchanged, and the full sign-off run at that commit;
-run 018, the ECO of commits ac3ba4e and 10dfb88 on run 017, the full
-sign-off run of the first, and the routing and DRC checks of the second; and the bench, coverage and mutant figures from the sign-off command's
+run 018, the ECO of commit 10dfb88 on run 017 and its full sign-off run
+(the ECO's earlier versions of commits 0db3888 and ac3ba4e are in its
+record); and the bench, coverage and mutant figures from the sign-off command's
 function checks, which CI runs. "Frozen" is the design that make builds from
 the RTL, "ECO" the late-kit ECO on it, judged with the late kit's Liberty and
 extraction rules.
 
 | Target | Limit | Frozen (run 017) | ECO (run 018) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | second ECO: SIGNOFF FAIL, 28 checks pass, `routing` fails (2 markers); third ECO: `routing` and `drc` pass with `--only`, full run not yet run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (the second version: `routing` failed on 2 markers) |
 | Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +22.8 ps (sign-off `slack`, 42 of 42) | +11.7 ps (sign-off `slack`, late kit) |
 | Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | met in both modes; +4.4 ps at FF (`slack`) |
 | Mode shift | setup and hold met | met at every corner | met at every corner (`slack`) |
@@ -56,7 +55,7 @@ extraction rules.
 | SLVT share | at most 25% of cells | 0.00% | 0.00% (both added cells are RVT) |
 | Static IR drop per rail | at most 3% | 1.96% on VDD, 2.27% on VSS at 121.17 mW (`ir`, `power`) | 1.96% on VDD, 2.28% on VSS at 121.49 mW |
 | Comparison with the RTL | every register paired | `rtl` and `equiv` pass | `rtl`, `equiv` and `frozen` (logic, ports, pins, outline kept) pass |
-| DRC and LVS | no class beyond a stock block's; match | pass on 89 sampled windows; pass | second ECO: DRC and LVS pass, `routing` finds 2 M2 corner-spacing markers; third ECO: `routing` and `drc` pass |
+| DRC and LVS | no class beyond a stock block's; match | pass on 89 sampled windows; pass | pass on 89 sampled windows; pass; `routing` passes |
 | Late-kit ECO | no banned cell, at most 5% of instances changed | no banned cell in the frozen database | 2 of 80,380 logic instances (0.00%), no banned cell (`make eco-count`) |
 | Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | same RTL |
 | Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | same RTL |
@@ -86,10 +85,10 @@ Closed:
   on the routed wires in two steps, fill, final database, DEF, netlist, SPEF
   and GDS, and the layout picture
 - the frozen design's full sign-off run: SIGNOFF PASS on the final database
-  of run 017, with `--record`
-- the late-kit ECO's scripts (`make latekit eco eco-count`): two buffers with
-  no router marker, no banned cell, 2 of 80,380 instances; its scan and
-  four-state simulations and its views pass (its routing is open, below)
+  of run 017, with `--record`; the ECO's likewise (run 018)
+- the late-kit ECO (`make latekit eco eco-count`): two buffers, no banned
+  cell, 2 of 80,380 instances, SIGNOFF PASS in its full sign-off run; its
+  scan and four-state simulations and its views pass
 - the hand-off views of both designs (`make views`, `make eco-views`), each
   written and checked
 - `make signoff`, which builds both designs and signs each off as soon as it
@@ -102,12 +101,6 @@ Closed:
 
 Open:
 
-- the late-kit ECO's full sign-off run: on the second ECO it failed only
-  `routing`, on M2 corner spacing between a net that the ECO routed and a
-  held net, which the router does not see against held wires; the third ECO
-  mends each marker that OpenROAD's checker finds after routing, and its
-  `routing` and `drc` checks pass, but the full run is still to come (run
-  018)
 - one `make signoff` from a clean checkout, for both designs with the
   project's own scripts, recorded in `runs/`; then release 1.0
 - the frozen flow's repair stage routes against held nets without the ECO's
