@@ -30,6 +30,14 @@ set reports $build_dir/reports
 # surroundings of the routed nets; the design step ends the session here
 set reroute_neighbours 1
 set check_routed_nets 1
+
+# Repair setup by sizing, pin swaps and buffer removal only. Rebuffering and
+# gate cloning build a net's tree from the global routes that the database
+# holds, and stopped the ECO of run 019 with RSZ-0074 ("found route to 1
+# pins, expected 49") on a net that the frozen repair had split and routed
+# in an incremental session. An ECO on a routed database keeps its changes
+# small in any case, and sizing leaves the nets' connections as they are.
+set setup_repair_options {-skip_buffering -skip_gate_cloning}
 routed_repair_step eco [repair_step] $build_dir/6_final.odb $rules $eco_dir $banned
 set block [ord::get_db_block]
 

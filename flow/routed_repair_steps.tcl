@@ -703,6 +703,10 @@ proc swap_banned_cells {prefix banned} {
   }
 }
 
+# Options of the timing step's setup repair beyond its margins. The frozen
+# repair uses every move of the resizer; the ECO sets its own list.
+set setup_repair_options {}
+
 # One step of a repair on routed wires, run in an OpenROAD session of its
 # own. Design repair splits nets whose extracted parasitics the timer keeps
 # from before the split, which hid hold misses of up to 32 ps (run 015), so
@@ -776,7 +780,7 @@ proc routed_repair_step {prefix step first_odb rules work_dir banned} {
     note_changes slew_cap
   } else {
     progress "setup repair"
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$::setup_repair_options
     note_changes setup
 
     progress "hold repair"
