@@ -180,3 +180,12 @@ record of each run is in this folder under the run's number.
      -
      - 0 router markers; 2 cells added
      - 80,362 cells
+   * - 019
+     - fee2426, clean clone
+     - ``make signoff``: frozen design SIGNOFF PASS; ECO stopped in setup repair (RSZ-0074)
+     - +17.0 (SS, extracted); ECO +3.17 (SS, late kit)
+     - 0.0
+     - +4.0 FF
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 80,308 cells

@@ -22,8 +22,12 @@ capacitance. The ECO is signed off too: `signoff run signoff/hmc_eco.toml`
 gives SIGNOFF PASS in one piece (29 checks) on the ECO of commit 10dfb88,
 which checks the routed nets' surroundings with OpenROAD's checker and
 routes each marker's nets again (an earlier version failed `routing` on two
-M2 corner-spacing markers). Not yet run: one `make signoff` from a clean
-checkout, which is the release run, so release 1.0 is open.
+M2 corner-spacing markers). One `make signoff` from a clean checkout ran at
+commit fee2426 (run 019): it rebuilt the frozen design and signed it off
+(SIGNOFF PASS, 28 checks, +17.0 ps of setup at SS), and stopped in the ECO,
+whose setup repair failed on a net with stale global routes (RSZ-0074).
+Commit a27fc23 makes the ECO repair setup by sizing alone; the release run
+is not yet repeated there, so release 1.0 is open.
 
 ## Targets
 
@@ -62,7 +66,7 @@ extraction rules.
 | Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops; shift simulation passes on the final netlist (run 014) | shift simulation passes |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 (`mutants`) | same RTL |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches (`coverage`) | same RTL |
-| `make signoff` run time | within six hours from a clean checkout | not yet run in one piece; estimated at about 5.7 hours from the stage times of runs 014, 017 and 018, of which detailed routing is about 3 | |
+| `make signoff` run time | within six hours from a clean checkout | run 019: frozen design built in about 3 h 5 min (detailed routing 124 min) and signed off about 1 h later | stopped in the ECO's timing step (run 019) |
 
 ## Closed and open
 
@@ -101,16 +105,20 @@ Closed:
 
 Open:
 
-- one `make signoff` from a clean checkout, for both designs with the
-  project's own scripts, recorded in `runs/`; then release 1.0
+- one `make signoff` from a clean checkout that passes for both designs
+  with the project's own scripts; then release 1.0. Run 019 at commit
+  fee2426 signed off the frozen design and stopped in the ECO (RSZ-0074 in
+  setup repair); the ECO of commit a27fc23 repairs setup without
+  rebuffering
 - the frozen flow's repair stage routes against held nets without the ECO's
   check of the routed nets' surroundings; its routing passed sign-off in runs
   014 and 017
 - the first ECO sign-off run's `rtl` failure, which came while the machine
   was out of memory and did not repeat alone or in the second full run; its
   cause is not found (run 018)
-- detailed routing's run time: 163 minutes in run 007 and 191 in run 014 on a
-  shared machine, against about half that asked; most first-iteration markers
+- detailed routing's run time: 163 minutes in run 007, 191 in run 014 on a
+  shared machine and 124 in run 019 alone on the machine, against about half
+  of run 007's asked; most first-iteration markers
   sit between two input pins of one cell, which the router's first iteration
   places on one M2 track (run 012), and no setting tried removes them
 - the own figures in `signoff/pending`: utilization, SLVT share, clock skew,
@@ -152,9 +160,10 @@ run, then builds the late kit, the ECO and its change count and starts the
 ECO's sign-off run beside the first, and meanwhile checks the bump feed
 points and runs the project's own simulations and the views of both designs
 (`scripts/signoff_pair.sh`). It fails at the end if any step failed or a
-verdict is not SIGNOFF PASS. From an empty build folder it is estimated at
-about six hours from the stage times of runs 014, 017 and 018; it has not yet
-run in one piece.
+verdict is not SIGNOFF PASS. From an empty build folder, run 019 built the
+frozen design in about 3 hours 5 minutes and signed it off about an hour
+later, with the ECO beside that sign-off; the ECO stopped there, so the
+whole target has not yet passed in one piece.
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
