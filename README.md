@@ -141,6 +141,15 @@ lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with the floorplan and scan check and `signoff run --early` on the
 placed database.
 
+The function checks set the test's length. Alone on this machine at commit
+a27fc23, with `-j 8`, they took 23.6 minutes: `mutants` ran for all of it,
+of which the sign-off command's own mutation analysis took about 9.5
+minutes, the Verilator build of the mutated design about 11 and the bench
+runs about 3; `bench` and `coverage` ran beside it (574 and 682 s). The flow
+part reaches the placed database in about 8 minutes. CI therefore takes
+about 25 minutes against the 20 aimed at: both long parts run inside the
+sign-off command on the frozen RTL, and no check of the test may be left out.
+
 Flow stages, each saving a database under `build/hmc/` and rerun only when
 the content of its inputs or settings changes:
 
