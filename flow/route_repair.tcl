@@ -10,6 +10,13 @@ set reports $build_dir/reports
 set rules [setting PLATFORM_DIR]/rcx_patterns.rules
 set work_dir $build_dir/repair
 
+# Check the surroundings of the nets that each route session routed with
+# OpenROAD's checker, and route each marker's nets again. Routed against
+# held nets, the router left one M3 corner-spacing marker between a hold
+# buffer's input net and a neighbour in run 020, which sign-off's routing
+# check found; the ECO checks its routes the same way since run 018.
+set check_routed_nets 1
+
 # Repair; the design step ends the session here
 routed_repair_step repair [repair_step] $build_dir/5_3_route.odb $rules $work_dir {}
 
