@@ -189,3 +189,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers, 0 antenna violations
      - 80,308 cells
+   * - 020
+     - a27fc23, clean clone
+     - ``make signoff``, every step: both sign-offs SIGNOFF FAIL on one M3 corner-spacing marker; the ECO's also on ``record``
+     - +22.5 (SS, extracted); ECO +13.8 (SS, late kit)
+     - 0.0
+     - +4.0 FF; ECO +4.0 FF
+     - 0
+     - 0 router markers; 1 marker in sign-off's routing check
+     - 80,344 cells; ECO 14 changed

@@ -22,12 +22,21 @@ capacitance. The ECO is signed off too: `signoff run signoff/hmc_eco.toml`
 gives SIGNOFF PASS in one piece (29 checks) on the ECO of commit 10dfb88,
 which checks the routed nets' surroundings with OpenROAD's checker and
 routes each marker's nets again (an earlier version failed `routing` on two
-M2 corner-spacing markers). One `make signoff` from a clean checkout ran at
-commit fee2426 (run 019): it rebuilt the frozen design and signed it off
-(SIGNOFF PASS, 28 checks, +17.0 ps of setup at SS), and stopped in the ECO,
-whose setup repair failed on a net with stale global routes (RSZ-0074).
-Commit a27fc23 makes the ECO repair setup by sizing alone; the release run
-is not yet repeated there, so release 1.0 is open.
+M2 corner-spacing markers).
+
+Release 1.0 is open: no `make signoff` from a clean checkout has yet passed
+for both designs. Run 019 (commit fee2426) rebuilt the frozen design and
+signed it off, and stopped in the ECO's setup repair on a net with stale
+global routes (RSZ-0074); commit a27fc23 makes the ECO repair setup by
+sizing alone. Run 020 (commit a27fc23) then ran every step: the ECO changed
+14 of 80,364 logic instances and keeps +13.8 ps of setup at SS with the late
+kit, but both sign-off runs failed `routing` on the same M3 corner-spacing
+marker, which the frozen repair stage left between a rerouted hold buffer's
+input net and a held neighbour; every other check of the frozen design
+passed, and the ECO's failed `record` too, since it changed 14 instances
+where run 018's recorded 2. Commit b497761 gives the frozen repair stage the ECO's check of the
+routed nets' surroundings. The figures below are those of runs 017 and 018
+until a release run passes.
 
 ## Targets
 
@@ -66,7 +75,7 @@ extraction rules.
 | Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops; shift simulation passes on the final netlist (run 014) | shift simulation passes |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 (`mutants`) | same RTL |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches (`coverage`) | same RTL |
-| `make signoff` run time | within six hours from a clean checkout | run 019: frozen design built in about 3 h 5 min (detailed routing 124 min) and signed off about 1 h later | stopped in the ECO's timing step (run 019) |
+| `make signoff` run time | within six hours from a clean checkout | run 020: frozen design built in 3 h 0 min (detailed routing 127 min), every step ended after 5 h 13 min; both verdicts SIGNOFF FAIL on one routing marker | ECO built in 48 min beside the frozen sign-off (run 020) |
 
 ## Closed and open
 
@@ -108,16 +117,21 @@ Open:
 - one `make signoff` from a clean checkout that passes for both designs
   with the project's own scripts; then release 1.0. Run 019 at commit
   fee2426 signed off the frozen design and stopped in the ECO (RSZ-0074 in
-  setup repair); the ECO of commit a27fc23 repairs setup without
-  rebuffering
-- the frozen flow's repair stage routes against held nets without the ECO's
-  check of the routed nets' surroundings; its routing passed sign-off in runs
-  014 and 017
+  setup repair); run 020 at commit a27fc23 failed `routing` in both sign-off
+  runs on one M3 corner-spacing marker left by the frozen repair stage, which
+  commit b497761 now checks for; a clean run at that commit has not been made
+- the ECO's `record` figure: `eco_changed_pct` is held within 2% of run
+  018's 2 changed instances, and run 020's ECO changed 14 on another frozen
+  layout. The frozen stages do not repeat exactly from run to run on the
+  same inputs (runs 019 and 020: 21,767 and 22,062 markers after the
+  router's first iteration; 26 and 28 hold buffers in repair), so the ECO's
+  count moves between rebuilds; the cause of the difference is not found
+- CI takes about 25 minutes against the 20 aimed at (see Build and test)
 - the first ECO sign-off run's `rtl` failure, which came while the machine
   was out of memory and did not repeat alone or in the second full run; its
   cause is not found (run 018)
 - detailed routing's run time: 163 minutes in run 007, 191 in run 014 on a
-  shared machine and 124 in run 019 alone on the machine, against about half
+  shared machine, 124 in run 019 and 127 in run 020 alone on the machine, against about half
   of run 007's asked; most first-iteration markers
   sit between two input pins of one cell, which the router's first iteration
   places on one M2 track (run 012), and no setting tried removes them
@@ -169,10 +183,10 @@ run, then builds the late kit, the ECO and its change count and starts the
 ECO's sign-off run beside the first, and meanwhile checks the bump feed
 points and runs the project's own simulations and the views of both designs
 (`scripts/signoff_pair.sh`). It fails at the end if any step failed or a
-verdict is not SIGNOFF PASS. From an empty build folder, run 019 built the
-frozen design in about 3 hours 5 minutes and signed it off about an hour
-later, with the ECO beside that sign-off; the ECO stopped there, so the
-whole target has not yet passed in one piece.
+verdict is not SIGNOFF PASS. From an empty build folder, run 020 built the
+frozen design in 3 hours, the ECO in 48 minutes beside the frozen design's
+sign-off, and ended every step after 5 hours 13 minutes, with both
+verdicts SIGNOFF FAIL (see Open).
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
