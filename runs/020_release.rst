@@ -91,6 +91,17 @@ nets routed, and the nets of each marker are routed again together, up to
 three rounds. The frozen repair stage, finishing and everything after them
 rerun.
 
+A scratch check of the fix, not a release run: in a clone at b497761 holding
+run 020's build folder up to detailed routing, ``make final`` reran the
+repair stage, finishing and GDS. The checker found the sign-off marker
+after the timing step's route session and routed its two nets again::
+
+   5_4_repair: Corner Spacing at 235.062 60.797 between _005998_, net5422; routing them again
+   route: 0 markers from the checker around 55 routed nets in 20 boxes
+
+The repair stage's routing took 18.5 minutes instead of 5.5, and the final
+timing was unchanged (setup +22.5 ps at SS, hold +4.0 ps at FF).
+
 ECO
 ---
 
