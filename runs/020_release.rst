@@ -100,7 +100,13 @@ after the timing step's route session and routed its two nets again::
    route: 0 markers from the checker around 55 routed nets in 20 boxes
 
 The repair stage's routing took 18.5 minutes instead of 5.5, and the final
-timing was unchanged (setup +22.5 ps at SS, hold +4.0 ps at FF).
+timing was unchanged (setup +22.5 ps at SS, hold +4.0 ps at FF). The sign-off
+command's routing check on that final database, run alone with ``signoff run
+signoff/hmc.toml --only routing,drc -j 4``::
+
+   PASS  routing      5 of 5 items passed, 1234 s
+
+The rest of the sign-off, and the ECO on that database, were not run.
 
 ECO
 ---
