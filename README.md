@@ -119,7 +119,9 @@ Open:
   fee2426 signed off the frozen design and stopped in the ECO (RSZ-0074 in
   setup repair); run 020 at commit a27fc23 failed `routing` in both sign-off
   runs on one M3 corner-spacing marker left by the frozen repair stage, which
-  commit b497761 now checks for; a clean run at that commit has not been made
+  commit b497761 now checks for (in a scratch rerun of the repair stage on
+  run 020's routed database the check rerouted that marker's nets and
+  sign-off's `routing` passed); a clean run at that commit has not been made
 - the ECO's `record` figure: `eco_changed_pct` is held within 2% of run
   018's 2 changed instances, and run 020's ECO changed 14 on another frozen
   layout. The frozen stages do not repeat exactly from run to run on the
