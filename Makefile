@@ -108,7 +108,7 @@ $(BUILD_DIR)/3_5_gplace.odb: $(STAMPS)/gplace
 
 # Repair and legalize the placement
 $(STAMPS)/place: $(BUILD_DIR)/3_5_gplace.odb FORCE
-	$(call stamp,$< $(SDC) flow/detail_place.tcl flow/settings.tcl,$(PLACE_SETTINGS))
+	$(call stamp,$< $(SDC) flow/detail_place.tcl flow/mirror.tcl flow/settings.tcl,$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/4_place.log | grep --line-buffered -E "^==|RSZ-00[34]|DPL-|Error|ERROR" || true
@@ -134,7 +134,7 @@ final: gds picture clocks vt
 
 # Build the clock trees and repair timing at the slow and fast corners
 $(STAMPS)/cts: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$< $(SDC) flow/cts.tcl flow/settings.tcl,$(CTS_SETTINGS))
+	$(call stamp,$< $(SDC) flow/cts.tcl flow/mirror.tcl flow/settings.tcl,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/5_1_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_cts.log | grep --line-buffered -E "^(==|cts:|SS:|FF:)|RSZ-00(32|40|46|64|94)|Error|ERROR" || true

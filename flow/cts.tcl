@@ -347,7 +347,7 @@ foreach pass {1 2} {
 # Legalize and check
 progress "legalization"
 detailed_placement
-optimize_mirroring
+mirror_cells 5_1_cts
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -20,7 +20,7 @@ repair_design -slew_margin [setting PLACE_SLEW_MARGIN] -cap_margin [setting PLAC
 # Legalize and check
 progress "legalization"
 detailed_placement
-optimize_mirroring
+mirror_cells 4_place
 check_placement -verbose
 write_db $build_dir/4_place.odb
 progress "detailed placement done"

@@ -103,6 +103,43 @@ proc open_stage {odb {corners SS}} {
   }
 }
 
+# Mirror cells to shorten wires, so that the result repeats from run to run.
+# In a session whose repair ran on several threads, optimize_mirroring gave
+# different results on the same input: 26,851 and 26,850 cells mirrored at
+# detailed placement, 34,048 and 34,050 after the clock trees, where every
+# earlier line of the two logs agreed, so that the routed layout and the
+# ECO's change count moved between rebuilds. Run alone on one thread on a
+# database just read, it repeats. This writes the legal placement, runs
+# flow/mirror.tcl on it in a new session and sets the orientations that it
+# lists here, by instance name.
+proc mirror_cells {stage} {
+  global build_dir flow_dir
+  set block [ord::get_db_block]
+  set ::env(MIRROR_DB) $build_dir/${stage}_unmirrored.odb
+  set ::env(MIRROR_LIST) $build_dir/reports/${stage}_mirrored.txt
+  file delete -force $::env(MIRROR_LIST)
+  write_db $::env(MIRROR_DB)
+  exec openroad -no_init -exit -threads 1 $flow_dir/mirror.tcl >@ stdout 2>@ stderr
+  set channel [open $::env(MIRROR_LIST)]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "mirror: no instance $name in the session's database"
+    }
+    $inst setLocationOrient $orient
+    incr count
+  }
+  file delete $::env(MIRROR_DB)
+  puts "mirror: $count cells mirrored in a session of their own"
+}
+
 # Use the kit's wire RC, and give the power mesh layers a resistance
 proc use_kit_rc {} {
   source [setting PLATFORM_DIR]/setRC.tcl
