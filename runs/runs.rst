@@ -198,3 +198,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers; 1 marker in sign-off's routing check
      - 80,344 cells; ECO 14 changed
+   * - 021
+     - 1a1a40c and f5ee415, scratch
+     - two builds from the same inputs part at mirroring in detailed placement; with mirroring in a session of its own they agree through global routing
+     - +10.6 (SS, global routing)
+     - 0.0
+     - +7.1 FF
+     - 0
+     -
+     -
