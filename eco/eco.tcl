@@ -31,13 +31,16 @@ set reports $build_dir/reports
 set reroute_neighbours 1
 set check_routed_nets 1
 
-# Repair setup by sizing, pin swaps and buffer removal only. Rebuffering and
-# gate cloning build a net's tree from the global routes that the database
-# holds, and stopped the ECO of run 019 with RSZ-0074 ("found route to 1
-# pins, expected 49") on a net that the frozen repair had split and routed
-# in an incremental session. An ECO on a routed database keeps its changes
-# small in any case, and sizing leaves the nets' connections as they are.
-set setup_repair_options {-skip_buffering -skip_gate_cloning}
+# Repair setup by sizing, threshold-voltage swaps and pin swaps only.
+# Rebuffering, gate cloning and buffer removal build a net's tree from the
+# global routes that the database holds, and stopped the ECO with RSZ-0074
+# ("found route to 1 pins, expected 49") on net16954, which the frozen
+# repair stage had split with wire16970 and routed in an incremental
+# session: rebuffering in run 019, buffer removal (UnbufferMove) in run 022
+# once the other two were left out. An ECO on a routed database keeps its
+# changes small in any case, and sizing leaves the nets' connections as they
+# are.
+set setup_repair_options {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 routed_repair_step eco [repair_step] $build_dir/6_final.odb $rules $eco_dir $banned
 set block [ord::get_db_block]
 
