@@ -34,10 +34,10 @@ set check_routed_nets 1
 # Repair setup by sizing, threshold-voltage swaps and pin swaps only.
 # Rebuffering, gate cloning and buffer removal build a net's tree from the
 # global routes that the database holds, and stopped the ECO with RSZ-0074
-# ("found route to 1 pins, expected 49") on net16954, which the frozen
-# repair stage had split with wire16970 and routed in an incremental
-# session: rebuffering in run 019, buffer removal (UnbufferMove) in run 022
-# once the other two were left out. An ECO on a routed database keeps its
+# ("found route to 1 pins, expected 49") on net16954, the output net of
+# wire16970, which the frozen repair stage's design step had split with a
+# slew buffer and routed in an incremental session: rebuffering in run 019,
+# buffer removal (UnbufferMove) in run 022 once the other two were left out. An ECO on a routed database keeps its
 # changes small in any case, and sizing leaves the nets' connections as they
 # are.
 set setup_repair_options {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
