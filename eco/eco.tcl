@@ -41,14 +41,6 @@ set check_routed_nets 1
 # changes small in any case, and sizing leaves the nets' connections as they
 # are.
 set setup_repair_options {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-
-# A cell whose new master has the same outline and pin shapes, as a swap of
-# threshold voltage gives, keeps its wires. Run 022's ECO swapped the
-# threshold voltage of wire17678, beside the pins of an SRAM bank, and the
-# wires of its 49 loads' nets and 495 neighbouring nets were destroyed with
-# it; 12 markers near the bank's pins were left after three rounds of
-# routing.
-set keep_wires_on_like_swaps 1
 routed_repair_step eco [repair_step] $build_dir/6_final.odb $rules $eco_dir $banned
 set block [ord::get_db_block]
 

@@ -184,75 +184,17 @@ proc place_changed_cells {start_cells} {
   check_placement -verbose
 }
 
-# The outline, and the pin shapes and obstructions on routing and cut
-# layers, of a master, in a form to compare. Implant layers are left out:
-# they are what a swap of threshold voltage changes.
-proc master_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] {*}[routing_box $box]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
-      continue
-    }
-    lappend shapes [list OBS {*}[routing_box $box]]
-  }
-  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
-}
-
-proc routing_box {box} {
-  set layer [$box getTechLayer]
-  return [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# Whether a cell that kept its place took a master with the same outline,
-# pin shapes and obstructions, as a swap of threshold voltage does, so that
-# its wires still fit it
-proc like_swap {start now} {
-  lassign $start start_master start_location start_orient
-  lassign $now now_master now_location now_orient
-  if {$start_master eq $now_master || $start_location ne $now_location || $start_orient ne $now_orient} {
-    return 0
-  }
-  set db [ord::get_db]
-  set old [$db findMaster $start_master]
-  set new [$db findMaster $now_master]
-  if {$old eq "NULL" || $new eq "NULL"} {
-    error "repair: master $start_master or $now_master not found"
-  }
-  return [expr {[master_shapes $old] eq [master_shapes $new]}]
-}
-
 # Destroy the wires of every net whose pins changed, or whose cells were
-# added, resized or moved, so that the router builds them again. Where
-# keep_wires_on_like_swaps is set, a cell that only took a master of the
-# same shapes counts as unchanged.
-set keep_wires_on_like_swaps 0
+# added, resized or moved, so that the router builds them again
 proc destroy_changed_wires {start_cells start_nets} {
   set block [ord::get_db_block]
   set moved [dict create]
-  set kept 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $start_cells $name]} {
+    if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $now} {
       dict set moved $name 1
-    } elseif {[dict get $start_cells $name] ne $now} {
-      if {$::keep_wires_on_like_swaps && [like_swap [dict get $start_cells $name] $now]} {
-        incr kept
-      } else {
-        dict set moved $name 1
-      }
     }
-  }
-  if {$::keep_wires_on_like_swaps} {
-    puts "repair: $kept cells took a master of the same shapes and keep their wires"
   }
   set destroyed {}
   foreach net [$block getNets] {
