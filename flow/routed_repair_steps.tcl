@@ -352,9 +352,25 @@ if {$open} {
 # spacing between two input pins of one cell (run 018), which OpenROAD's
 # checker does not report either, and two input pins of one cell are where
 # most of the router's markers arise (run 012). Clock nets,
-# nets with a non-default rule, nets with more than eight pins and nets
-# without guides keep their wires.
+# nets with a non-default rule, nets with more than eight pins, nets on a
+# macro's pins and nets without guides keep their wires, and only nets of
+# at most eight pins to be routed take their neighbours along. In run 022
+# the ECO swapped the threshold voltage of a buffer, whose input and output
+# nets (50 and 82 pins) then lost their wires; their loads brought 495
+# neighbouring nets, among them nets into an SRAM bank's pins, and three
+# rounds of routing left 12 markers beside the bank's pins.
 set reroute_neighbours 0
+
+# Whether a net reaches a pin of a macro
+proc on_macro_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc destroy_neighbour_wires {} {
   set block [ord::get_db_block]
   set open {}
@@ -366,6 +382,9 @@ proc destroy_neighbour_wires {} {
   }
   set destroyed {}
   foreach net $open {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 8} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       foreach other [[$iterm getInst] getITerms] {
         set neighbour [$other getNet]
@@ -374,7 +393,8 @@ proc destroy_neighbour_wires {} {
         }
         if {[$neighbour getSigType] in {POWER GROUND CLOCK} || [$neighbour isSpecial]
             || [$neighbour getNonDefaultRule] ne "NULL" || ![llength [$neighbour getGuides]]
-            || [llength [$neighbour getITerms]] + [llength [$neighbour getBTerms]] > 8} {
+            || [llength [$neighbour getITerms]] + [llength [$neighbour getBTerms]] > 8
+            || [on_macro_pin $neighbour]} {
           continue
         }
         odb::dbWire_destroy [$neighbour getWire]
