@@ -207,3 +207,12 @@ record of each run is in this folder under the run's number.
      - 0
      -
      -
+   * - 022
+     - f5ee415, clean clone; ECO tries at d44cbe5, 959927b, 2116274 and dab5b78 on its frozen database
+     - ``make signoff``: frozen design SIGNOFF PASS; ECO stopped in setup repair (RSZ-0074), then on router markers in later tries
+     - +16.1 (SS, extracted); ECO +10.2 (SS, late kit, in repair)
+     - 0.0
+     - +4.2 FF
+     - 0
+     - 0 router markers; sign-off DRC passes; ECO 12, 12 and 8 markers left
+     - 80,312 cells
