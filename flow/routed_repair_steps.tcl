@@ -372,22 +372,19 @@ proc on_macro_pin {net} {
 }
 
 proc destroy_neighbour_wires {} {
+  set block [ord::get_db_block]
   set open {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" \
-          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-          && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 8} {
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend open $net
     }
   }
-  return [destroy_neighbours_of $open]
-}
-
-# Destroy the wires of the nets that share a cell with one of the given nets,
-# with the exceptions above
-proc destroy_neighbours_of {nets} {
   set destroyed {}
-  foreach net $nets {
+  foreach net $open {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 8} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       foreach other [[$iterm getInst] getITerms] {
         set neighbour [$other getNet]
@@ -598,12 +595,7 @@ write_db $routed
         }
         return [expr {[count_markers $report] + [llength $found]}]
       }
-      # Route the nets of each marker again, together; from the second
-      # round, with the nets that share a cell with them, since a marker
-      # that a net's own reroute left in place stands against a held
-      # neighbour (run 022's ECO: the same two single-net markers after
-      # each of three rounds)
-      set marker_nets {}
+      # Route the nets of each marker again, together
       foreach marker $found {
         lassign $marker type nets where
         puts "$name: $type at $where between [join $nets {, }]; routing them again"
@@ -615,16 +607,6 @@ write_db $routed
           if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
           }
-          lappend marker_nets $net
-          if {$net_name ni $check_nets} {
-            lappend check_nets $net_name
-          }
-        }
-      }
-      if {$round >= 2 && $::reroute_neighbours} {
-        set neighbours [destroy_neighbours_of $marker_nets]
-        puts "$name: wires of [llength $neighbours] nets beside the markers destroyed"
-        foreach net_name $neighbours {
           if {$net_name ni $check_nets} {
             lappend check_nets $net_name
           }
