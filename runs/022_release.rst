@@ -137,3 +137,52 @@ whole region.
 Fix. Commit 2116274: only a net of at most eight pins to be routed takes its
 neighbours along, and a neighbour on a macro pin keeps its wires, as clock
 nets and large nets already did.
+
+The ECO at 2116274 (third try): the same repair (six cells resized, five of
+them to another threshold voltage, one hold buffer, setup +10.24 ps at SS in
+repair), 86 neighbouring nets instead of 495, and no marker near the SRAM
+bank any more. The checker found 13 markers; after three rounds 8 were left,
+on two nets, both on M2 at y = 139.662 um::
+
+   eco: Lef58EolKeepOut at 131.531 139.662 between net5882 is left
+   eco: Metal Spacing at 202.559 139.662 between net3897 is left
+   eco: 8 router markers
+
+with setup +6.17 ps at SS after extraction.
+
+The ECO at dab5b78 (fourth try) also routed, from the second round, the
+nets that share a cell with each marker's nets (58 of them). The marker on
+``net3897`` went; the one on ``net5882`` stayed (at 129.551 139.662 um), and
+the rerouted neighbours left new ones at 85.421 120.528 and 75.425 111.906
+um: 10 markers. Commit 04579c4 reverts it.
+
+What the checker reports in the frozen database
+-----------------------------------------------
+
+OpenROAD's checker, run on this run's frozen final database (the database
+that sign-off passed, ``routing`` and ``drc`` included) around named nets,
+with the ECO's own check procedure:
+
+.. code-block:: text
+
+   net3897                          Metal Spacing, Lef58EolKeepOut x3   at 202.559 139.662
+   clknet_leaf_173_core_clk_regs    Metal Spacing, Lef58EolKeepOut x3   at 115.295 139.662
+   _001310_                         Corner Spacing at 146.579 139.644; Metal Spacing,
+                                    Lef58SpacingEndOfLine, Lef58EolKeepOut at 146.579
+                                    and 148.019 139.662
+   net5882                          none
+
+So the marker on ``net3897`` that the ECO stopped on was in the frozen
+database before the ECO, and the same kinds of marker stand along y =
+139.662 um on M2 on nets that no step after detailed routing touched, a
+clock net among them. Sign-off's ``routing`` check passes them. The ECO's
+check, which fails on every checker marker that touches a net it routed, is
+therefore stricter there than sign-off, and a net that the ECO reroutes
+across that line can stop it. What stands at y = 139.662 um that the checker
+measures against was not read in this run.
+
+Not done: an ECO that completes on run 022's frozen layout, its change
+count, its sign-off, and the renewal of its ``record`` figure; a clean
+``make signoff`` with the ECO's fixes. The next step is to judge the ECO's
+checker markers against the checker's markers on the frozen database, so
+that the ECO answers for what it adds, and then a clean run.
