@@ -214,5 +214,5 @@ record of each run is in this folder under the run's number.
      - 0.0
      - +4.2 FF
      - 0
-     - 0 router markers; sign-off DRC passes; ECO 12, 12 and 8 markers left
+     - 0 router markers; sign-off DRC passes; ECO tries left 12, 8 and 10 markers (the second stopped by hand)
      - 80,312 cells

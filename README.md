@@ -24,12 +24,14 @@ earlier rebuilds differ.
 
 The late-kit ECO is open on that database. In run 022 it stopped in setup
 repair (RSZ-0074 on a net of the frozen repair stage, through buffer
-removal); with that move left out, three further tries on run 022's frozen
-database (commits d44cbe5, 959927b, 2116274) each reached +10.2 ps of setup
-at SS with the late kit in repair, and each stopped on router markers that
-rerouting left around the nets of the resized cells (12, 12 and 8 markers).
-Commit dab5b78 routes the nets beside each marker too; its result is in
-run 022's record. The ECO last signed off is that of run 018, on the frozen
+removal). With that move left out (commit d44cbe5), repair reaches +10.2 ps
+of setup at SS with the late kit by resizing six cells and adding one hold
+buffer, but the route session around them left router markers: 12 in the
+first try, 8 once large nets no longer take their neighbours along (commit
+2116274). The last markers are of kinds that OpenROAD's checker also reports
+in the signed-off frozen database, on nets no later step touched, along one
+line of M2, and that sign-off's `routing` check passes; the ECO's check is
+stricter there than sign-off (run 022's record). The ECO last signed off is that of run 018, on the frozen
 layout of run 017: 2 instances added, +11.7 ps of setup at SS with the late
 kit, SIGNOFF PASS in its full sign-off run (commit 10dfb88).
 
@@ -120,12 +122,17 @@ Open:
 - one `make signoff` from a clean checkout that passes for both designs
   with the project's own scripts; then release 1.0. Run 022 at commit
   f5ee415 signed off the frozen design and stopped in the ECO; the ECO's
-  fixes since (commits d44cbe5 to dab5b78) are described in run 022's
+  fixes since (commits d44cbe5 and 2116274) are described in run 022's
   record, and no clean run has been made with them
 - the ECO on run 022's frozen layout: setup repair with the late kit (at
   SS -0.21 ps before repair, +10.2 ps after it) resizes six cells and adds
   one hold buffer, and the route session around them left router markers
-  in three tries; see run 022's record for the last try
+  in each try (12, then 8 and 10). The last ones lie along y = 139.662 um
+  on M2, where OpenROAD's checker also reports markers in the signed-off
+  frozen database on nets that no later step touched and which sign-off's
+  `routing` check passes; the ECO's check fails on any checker marker that
+  touches a net it routed, and is to be judged against the frozen
+  database's own markers (run 022's record)
 - the ECO's `record` figure: `eco_changed_pct` in `runs/signoff.csv` is run
   018's (2 changed instances, on run 017's layout) and is to be recorded
   again from the first ECO that completes on run 022's layout. Since run
