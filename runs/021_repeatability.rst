@@ -73,6 +73,11 @@ Two builds of commit f5ee415 side by side, from the same global placement:
    5_2_groute.odb  identical   in both: SS setup WNS 10.6 ps, hold 21.4 ps;
                                FF setup WNS 244.2 ps, hold 7.1 ps
 
+The same held for later builds of this flow: run 022's clean build gave
+the same ``4_place.odb``, ``5_1_cts.odb`` and ``5_2_groute.odb`` as these
+two, and a CI run of commit bb5f5e0 (``bash .ci/run`` in a clean clone,
+beside the function checks) the same ``4_place.odb``.
+
 Not checked here: whether detailed routing (12 threads), the repair stage on
 the routed wires and the ECO repeat, since two routers side by side do not
 fit this machine's memory (34 GB peak each). Run 022 is a clean build of
