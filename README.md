@@ -140,7 +140,9 @@ Open:
   routing, the repair stage and the ECO repeat is not yet checked (three
   ECO tries on the same database gave the same design step and the same
   repair figures)
-- CI takes about 25 minutes against the 20 aimed at (see Build and test)
+- CI's time against the 20 minutes aimed at: about 25 minutes on run 020's
+  machine, 15.7 on run 022's (see Build and test); nothing in the test was
+  shortened, so on a machine like run 020's it stays over
 - the first ECO sign-off run's `rtl` failure, which came while the machine
   was out of memory and did not repeat alone or in the second full run; its
   cause is not found (run 018)
@@ -172,14 +174,17 @@ lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with the floorplan and scan check and `signoff run --early` on the
 placed database.
 
-The function checks set the test's length. Alone on this machine at commit
-a27fc23, with `-j 8`, they took 23.6 minutes: `mutants` ran for all of it,
-of which the sign-off command's own mutation analysis took about 9.5
-minutes, the Verilator build of the mutated design about 11 and the bench
-runs about 3; `bench` and `coverage` ran beside it (574 and 682 s). The flow
-part reaches the placed database in about 8 minutes. CI therefore takes
-about 25 minutes against the 20 aimed at: both long parts run inside the
-sign-off command on the frozen RTL, and no check of the test may be left out.
+The function checks set the test's length. Alone on the machine of run 020
+at commit a27fc23, with `-j 8`, they took 23.6 minutes: `mutants` ran for
+all of it, of which the sign-off command's own mutation analysis took about
+9.5 minutes, the Verilator build of the mutated design about 11 and the
+bench runs about 3; `bench` and `coverage` ran beside it (574 and 682 s).
+The flow part reaches the placed database in about 8 minutes there, and CI
+took about 25 minutes. On the faster machine of run 022, `bash .ci/run` in a
+clean clone of commit bb5f5e0, with an empty home folder, passed in 15.7
+minutes (`mutants` 937 s, `bench` and `coverage` 433 s). Both long parts run
+inside the sign-off command on the frozen RTL, and no check of the test may
+be left out, so the time follows the machine.
 
 Flow stages, each saving a database under `build/hmc/` and rerun only when
 the content of its inputs or settings changes:
