@@ -466,7 +466,8 @@ while {$joined} {
 # ends there, so markers within 0.5 um of an edge are left out; each box
 # reaches 1 um beyond the wires that it covers.
 set dbu [$block getDbUnitsPerMicron]
-set markers {}
+set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+set candidates {}
 set index 0
 foreach box $boxes {
   lassign $box x1 y1 x2 y2
@@ -476,8 +477,7 @@ foreach box $boxes {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  foreach {whole type sources bx1 by1 bx2 by2} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+  foreach {whole type sources bx1 by1 bx2 by2 layer} [regexp -all -inline $pattern $text] {
     if {$bx1 * $dbu < $x1 + $dbu / 2 || $by1 * $dbu < $y1 + $dbu / 2 || $bx2 * $dbu > $x2 - $dbu / 2 || $by2 * $dbu > $y2 - $dbu / 2} {
       continue
     }
@@ -489,16 +489,62 @@ foreach box $boxes {
       }
     }
     if {$touched} {
-      lappend markers [list $type $nets [format "%.3f %.3f" $bx1 $by1]]
+      lappend candidates [list $type $layer $bx1 $by1 $bx2 $by2 $nets]
     }
   }
+}
+# Check each marker again in a 6 um box centred on it, and keep it only if
+# that box reports it too, with the same type, layer and bounds. In a large
+# box the checker reports markers that a small box around the same spot
+# does not: on run 022's signed-off frozen database a 150 x 80 um box gave
+# 352 markers, 72 of them at wire ends on one M2 track at y = 139.662 um,
+# and a 10 x 7 um box around one of them gave none; a 6 um box around each
+# of the first 60 gave none of them back. In one ECO try the same check
+# kept the five markers at the net that the ECO had routed (M2 corner
+# spacing, M4 end-of-line) and left out the 63 others.
+set markers {}
+set pending $candidates
+set recheck 0
+while {[llength $pending]} {
+  lassign [lindex $pending 0] type layer bx1 by1 bx2 by2
+  set cx [expr {($bx1 + $bx2) / 2.0}]
+  set cy [expr {($by1 + $by2) / 2.0}]
+  set x1 [expr {int(round(($cx - 3) * $dbu))}]
+  set y1 [expr {int(round(($cy - 3) * $dbu))}]
+  set x2 [expr {int(round(($cx + 3) * $dbu))}]
+  set y2 [expr {int(round(($cy + 3) * $dbu))}]
+  set file $marker_file.recheck.$recheck
+  incr recheck
+  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set again {}
+  foreach {whole type sources bx1 by1 bx2 by2 layer} [regexp -all -inline $pattern $text] {
+    lappend again [list $type $layer $bx1 $by1 $bx2 $by2]
+  }
+  set rest {}
+  foreach candidate $pending {
+    lassign $candidate type layer bx1 by1 bx2 by2 nets
+    if {$bx1 * $dbu < $x1 + $dbu / 2 || $by1 * $dbu < $y1 + $dbu / 2 || $bx2 * $dbu > $x2 - $dbu / 2 || $by2 * $dbu > $y2 - $dbu / 2} {
+      lappend rest $candidate
+      continue
+    }
+    set where [format "%.3f %.3f" $bx1 $by1]
+    if {[list $type $layer $bx1 $by1 $bx2 $by2] in $again} {
+      lappend markers [list $type $nets $where]
+    } else {
+      puts "route: $type on $layer at $where between [join $nets {, }] is not reported in a 6 um box around it; left out"
+    }
+  }
+  set pending $rest
 }
 set channel [open $marker_file w]
 foreach marker $markers {
   puts $channel $marker
 }
 close $channel
-puts "route: [llength $markers] markers from the checker around [llength $check_nets] routed nets in [llength $boxes] boxes"
+puts "route: [llength $candidates] markers from the checker around [llength $check_nets] routed nets in [llength $boxes] boxes, [llength $markers] of them again in a 6 um box around each"
 }
 
 # Route the changed nets in detail in a session of its own, which writes
