@@ -19,7 +19,7 @@ hmc_eco,bench_intake_cores_per_cycle,1
 hmc_eco,cell_area_um2,12690.9
 hmc_eco,core_area_um2,40285.5
 hmc_eco,die_area_um2,42074
-hmc_eco,eco_changed_pct,0.00248818
+hmc_eco,eco_changed_pct,0.00870863
 hmc_eco,excepted_endpoints,12732
 hmc_eco,exceptions,32
 hmc_eco,hold_slack_ns,0.004402
