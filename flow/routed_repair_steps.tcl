@@ -499,9 +499,10 @@ foreach box $boxes {
 # does not: on run 022's signed-off frozen database a 150 x 80 um box gave
 # 352 markers, 72 of them at wire ends on one M2 track at y = 139.662 um,
 # and a 10 x 7 um box around one of them gave none; a 6 um box around each
-# of the first 60 gave none of them back. In one ECO try the same check
-# kept the five markers at the net that the ECO had routed (M2 corner
-# spacing, M4 end-of-line) and left out the 63 others.
+# of the first 60 gave none of them back. In the database of an earlier
+# ECO try, a 6 um box around each of the first 60 of 68 markers gave back
+# five, all at a net that the ECO had routed (M2 corner spacing, M4
+# end-of-line), and none of the other 55 (run 023).
 set markers {}
 set pending $candidates
 set recheck 0

@@ -216,3 +216,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers; sign-off DRC passes; ECO tries left 12, 8 and 10 markers (the second stopped by hand)
      - 80,312 cells
+   * - 023
+     - 8b4d976 on run 022's frozen database, scratch
+     - checker boxes: 352 markers in a 150 x 80 um box of the signed-off database, none of the first 60 again in a 6 um box; the ECO completes
+     - ECO +6.17 (SS, late kit, extracted)
+     - 0.0
+     - ECO +4.16 FF
+     -
+     - ECO 0 router markers after three rounds
+     - ECO 7 of 80,332 logic instances changed
