@@ -255,9 +255,9 @@ views:
 	scripts/views.sh $(VIEWS_DESIGN) $(VIEWS_DESIGN)/views
 
 # Rebuild the frozen design to GDS and the ECO on it, run the own checks and
-# views, and sign off both, each sign-off as soon as its design is built
-# (scripts/signoff_pair.sh). Every step runs, and the target fails at the end
-# if any step failed or a verdict is not SIGNOFF PASS.
+# views, and sign off both, one sign-off at a time (scripts/signoff_pair.sh).
+# Every step runs, and the target fails at the end if any step failed or a
+# verdict is not SIGNOFF PASS.
 SIGNOFF_FROZEN_JOBS ?= 8
 SIGNOFF_ECO_JOBS ?= 7
 

@@ -2,12 +2,13 @@ Hit-map compressor integration
 ==============================
 
 ``hmc`` is delivered to the chip as one hard block on ASAP7. It is a
-rectangle of 250.128 x 168.210 um that holds 80,360 cells (taps and fill
-left out) and 20 SRAM macros (run 017), with its signal pins on the top,
+rectangle of 250.128 x 168.210 um that holds 80,312 cells (taps and fill
+left out) and 20 SRAM macros (run 022), with its signal pins on the top,
 left and bottom edges, a corner left free for the chip's process monitor,
-and its supplies on the M9 straps of its own power grid. Figures name the run that produced them. Those of the
-views come from ``make views`` on the final database of run 017, whose
-layout, DEF and netlist equal those of run 014.
+and its supplies on the M9 straps of its own power grid. The frozen design
+is the one that ``make signoff`` built from a clean clone in run 022, and
+its sign-off passed. Figures name the run that produced them. Those of the
+views come from ``make views`` on the final database of run 022.
 
 Outline and placement
 ---------------------
@@ -52,10 +53,13 @@ specification's floorplan section sizes it at W/6 + 5 um by H/4 + 5 um, and the
 flow snaps it outwards to the site and row grid, which gives 46.710 x 47.250 um.
 It holds no cell, no macro and no shape below M5. The rows that reach it, and
 the row just above it, end at its left edge, and the flow blocks M1 to M4 over
-it. The GDS of run 017 was read for shapes inside it: only M5 to M9, V5
-to V8 and the outline layer appear there. The block's power straps on M5 to
-M9 and some of its M5 to M7 signal wires cross the keep-out, so your
-monitor and its wiring must stay on M4 and below there. The abstract leaves
+it. The GDS of run 022 was read with KLayout for shapes inside it. Only
+M5 to M9, V5 to V8, the pin shapes of the M8 and M9 supply straps and the
+die area layer (235/0) appear there. The DEF of the same run has signal
+wires of 63 nets on M5, 64 on M6 and one on M7 across the keep-out, and
+none below M5. Together with the power straps on M5 to M9 they leave the
+keep-out open only on M4 and below, where your monitor and its wiring must
+stay. The abstract leaves
 the keep-out open on M1 to M4 and on the threshold-voltage layers, and
 obstructs it from M5 up.
 
@@ -154,7 +158,7 @@ nominal. Its grid is built by stage, each stage set by its own group of
    :header-rows: 1
 
    * - Stage
-     - Layers in run 017
+     - Layers in run 022
      - Settings
    * - Rails along the rows
      - M1, M2, 0.018 um
@@ -172,15 +176,17 @@ nominal. Its grid is built by stage, each stage set by its own group of
        every 5.4 um
      - ``PDN_MESH_*``
    * - Via arrays
-     - each layer to the next; M6 to M7 and M7 to M8 at a cut pitch of
-       0.078 um, M8 to M9 at 0.114 um
+     - M1 to M2, M2 to M5 as a stack, then each layer to the next; M6 to
+       M7 and M7 to M8 at a cut pitch of 0.078 um, M8 to M9 at 0.114 um
      - ``PDN_CUT_PITCH_*``
 
-The grid was sized from a layer-by-layer analysis of where the static drop
-is lost (run 010). On the final database of run 014 the sign-off command's
-analysis gives 1.96% of drop on VDD and 2.27% on VSS, against the
-specification's 3% per rail, at 121.17 mW. Take the pin shapes from the
-abstract. Each M9 strap runs the full height of the block and is a pin of
+The table was checked against ``flow/config.mk`` and ``flow/pdn.tcl`` as
+they stand, which are those that built run 022. The grid was sized from a
+layer-by-layer analysis of where the static drop is lost (run 010). On the
+final database of run 022 the sign-off command's static analysis gives
+1.96% of drop on VDD and 2.27% on VSS, against the specification's 3% per
+rail, at 121.18 mW in all at the typical corner. Take the pin shapes from
+the abstract. Each M9 strap runs the full height of the block and is a pin of
 its net, and the M8 straps end in pins on the left and right edges.
 
 Bump map
@@ -192,9 +198,8 @@ block's origin, VDD and VSS alternating along every row and column, so 8 VDD
 and 7 VSS bumps stand over the block. Each bump is a 16 um pad and feeds the
 M9 strap of its net nearest its centre, at points 2 um apart over the pad's
 height. The table gives the sign-off configuration's bump feed points as
-they stand, which ``make bumps`` derived from the final database of run 014
-(and of run 017, which is the same layout). The straps fed move with the
-grid, and the bumps do not.
+they stand. ``make bumps`` derived the same points from the final database
+of run 022. The straps fed move with the grid, and the bumps do not.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +256,7 @@ grid, and the bumps do not.
 If your bump map places the block differently, the drop figures no longer
 apply. Tell the block's team the new bump positions relative to the origin,
 so that the bump settings (``BUMP_PITCH``, ``BUMP_FIRST``, ``BUMP_PAD``) and the
-feed points can follow them and the analysis can be run again. The sign-off
-command's power analysis of run 014 gave 121.17 mW in all at the typical
-corner.
+feed points can follow them and the analysis can be run again.
 
 Clocks and resets
 -----------------
@@ -263,7 +266,7 @@ between them only through its own synchronizers and Gray-coded pointers
 (the specification's clocks and resets section). You give no timing
 relation between them. The insertion delays are the mean arrival at the
 registers and the spread of all registers, from ``make clocks`` on the final
-database of run 014 (the same layout as run 017).
+database of run 022.
 
 .. list-table::
    :header-rows: 1
@@ -278,23 +281,23 @@ database of run 014 (the same layout as run 017).
      - 900.9 ps (1.11 GHz)
      - 27.1 ps
      - 16,255
-     - 371.1 ps (333.8 to 415.5)
-     - 232.4 ps (216.6 to 264.1)
+     - 363.3 ps (325.9 to 411.3)
+     - 225.5 ps (209.4 to 260.8)
    * - ``word_clk``
      - 2.5 ns (400 MHz)
      - 75 ps
      - 504
-     - 218.8 ps (207.2 to 225.9)
-     - 141.0 ps (130.8 to 149.9)
+     - 222.5 ps (210.2 to 231.4)
+     - 144.5 ps (134.3 to 152.0)
    * - ``hclk``
      - 4.0 ns (250 MHz)
      - 120 ps
      - 61
-     - 161.6 ps (149.5 to 170.6)
-     - 105.6 ps (95.2 to 113.2)
+     - 164.9 ps (150.7 to 173.8)
+     - 108.3 ps (96.7 to 115.2)
 
 Hold uncertainty is 8 ps on every clock. The 20 SRAM macros are clocked by
-``core_clk`` on the register tree, between 3 ps and 27 ps after its mean
+``core_clk`` on the register tree, between 4 ps and 26 ps after its mean
 at SS. The timing models carry the insertion of each clock pin as its
 minimum and maximum clock-tree path, so your clock tree can balance the
 block's pins against your own registers, and your timing must use propagated
@@ -391,9 +394,11 @@ under 10 fF, or time the difference yourself. The timing models are written
 without the driver, so that your timing counts your own driver once.
 
 The models give the block's side of each budget at each corner. At SS, for
-example, ``mx_valid`` may arrive up to 63 ps after ``core_clk`` reaches the
-block's pin and must hold for 221 ps after it, and ``mx_ready`` changes 730 ps
-after that edge at 10 fF (the views of run 017). These figures include the block's clock insertion,
+example, ``mx_valid`` may rise up to 49 ps and fall up to 63 ps after
+``core_clk`` reaches the block's pin and must hold for 219 ps after it, and
+``mx_ready`` changes 724 ps after that edge at 10 fF (the views of run 022,
+with the input figures timed on ``hmc_SS.lib`` alone in OpenSTA). These
+figures include the block's clock insertion,
 which is why your registers on the matrix bus must be clocked close to the
 block's mean arrival and not at its clock pin.
 
@@ -402,9 +407,9 @@ Scan and test mode
 
 Full scan has 16 chains, each between ``scan_in[i]`` and ``scan_out[i]``. The
 scan flops have only an inverting output, so some chains invert. Lengths and
-inversions are from the chain report of run 014 (the same netlist as run
-017), and ``make scan-sim``
-shifts every chain of its final netlist at its recorded length and inversion.
+inversions are from the chain report of run 022, and in that run
+``make scan-sim`` shifted every chain of the final netlist at its recorded
+length and inversion and passed.
 
 .. list-table::
    :header-rows: 1
@@ -445,10 +450,12 @@ Macros
 The block holds 16 ``fakeram_256x64`` (four banks for each lane) and 4
 ``fakeram7_64x28`` (one index for each lane). Their supply pins are on M4 and
 are joined by the block's own straps on M5, M6 and M7, so you connect
-nothing to them. The
-IR analysis counts 1.6 mW for each ``fakeram_256x64`` and 0.4 mW for each
-``fakeram7_64x28``, 27.2 mW in all, as the specification's power section
-gives them.
+nothing to them. The power and IR analyses count each macro at the power of
+its typical Liberty model under the workload, about 3.1 mW each and 62.7 mW
+for the 20 in run 022, and add the fixed 1.6 mW for each
+``fakeram_256x64`` and 0.4 mW for each ``fakeram7_64x28`` that the
+specification's power section gives (27.2 mW). That makes 89.9 mW of the
+121.18 mW total.
 
 Hand-off views
 --------------
@@ -501,8 +508,8 @@ not describe mode ``shift``. Time that mode against the budgets above.
 The models keep one clock-to-output table for each output, built from the
 late path at the model's corner and one arc of the output's driver. Against
 the block's own timing at 10 fF, a model lies between 3.2% under (the scan
-outputs) and 20.7% over (``hrdata``) the late arrival at its corner. At FF it
-lies up to 73.4 ps above the block's earliest output change (``ol_valid[3]``),
+outputs) and 20.8% over (``hrdata``) the late arrival at its corner. At FF it
+lies up to 73.5 ps above the block's earliest output change (``ol_valid[3]``),
 so it is optimistic for hold at your side. Leave that margin, or time the
 block flat with its netlist and SPEF for hold. ``VDD`` and ``VSS`` appear in
 the models as inputs without arcs.
@@ -517,26 +524,26 @@ the models as inputs without arcs.
      - Block late, SS
      - Block early, FF
    * - ``mx_ready`` (``core_clk``)
-     - 730.0 ps
-     - 514.4 ps
-     - 393.4 ps
-     - 660.7 ps
-     - 324.4 ps
+     - 724.1 ps
+     - 508.4 ps
+     - 387.4 ps
+     - 654.9 ps
+     - 318.9 ps
    * - ``ol_data[43]`` (``word_clk``), the slowest lane bit
-     - 712.8 ps
-     - 486.4 ps
-     - 360.6 ps
-     - 640.7 ps
-     - 290.4 ps
+     - 712.0 ps
+     - 486.9 ps
+     - 361.8 ps
+     - 640.1 ps
+     - 291.9 ps
    * - ``hreadyout`` (``hclk``)
-     - 521.7 ps
-     - 362.0 ps
-     - 273.3 ps
-     - 446.7 ps
-     - 206.6 ps
+     - 520.5 ps
+     - 361.6 ps
+     - 273.2 ps
+     - 445.2 ps
+     - 206.9 ps
 
 These are clock-to-output figures at 10 fF with the clock insertion
-included, from the views of run 017. The models' figures come from OpenSTA
+included, from the views of run 022. The models' figures come from OpenSTA
 with each model alone, the block's from its final database and SPEF.
 
 Before it ends, ``make views`` checks its own results and fails on any
@@ -557,8 +564,9 @@ The following are therefore estimates and not corner figures:
 
 * every setup and hold slack inside the block that starts or ends at an SRAM
   pin at SS or FF, and with it the block's closure on those paths
-* the macros' power (1.6 and 0.4 mW each, fixed and not taken from a model),
-  and so part of the 121.17 mW total and of the IR drop of run 014
+* the macros' power, 89.9 mW of the 121.18 mW total of run 022 (the typical
+  models' power and the fixed 1.6 and 0.4 mW each), and with it the IR drop
+  of run 022
 
 No port path passes through an SRAM, since the matrix bus is registered at
 the port, the other inputs end at registers and every output is driven from
@@ -570,34 +578,96 @@ Late-kit ECO
 
 The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 ``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
-M4 and 5% on M5 to M7. The frozen design held none of the banned cells. The
-ECO (``make eco``, run 018) ran on the frozen final database of run 017 with
-the late kit's extraction and added two buffers, and changed nothing else:
+M4 and 5% on M5 to M7. The frozen design of run 022 holds none of the
+banned cells. The ECO (``make latekit eco eco-count``, run 023) ran on the
+frozen final database of run 022 with the late kit's extraction. Its design
+step buffered one net over the slew limit, and its timing step repaired
+setup at SS by sizing and threshold-voltage swaps only and added one hold
+buffer:
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
-     - Cell
+     - Change
+     - Cell after the ECO
      - Why
-   * - ``wire17755``
+   * - ``wire17706``
+     - added
      - ``HB1xp67_ASAP7_75t_R``
      - one net over the slew limit with the raised capacitance
-   * - ``hold17756``
+   * - ``hold17707``
+     - added
      - ``HB4xp67_ASAP7_75t_R``
-     - hold at FF on the scan input of a register of ``intake.lanes[3]``
+     - hold at FF on the data input of ``regs.request_index[1]_reg``
+   * - ``_095231_``
+     - resized from ``AND3x1_ASAP7_75t_L``
+     - ``AND3x2_ASAP7_75t_L``
+     - setup at SS
+   * - ``place4021``
+     - threshold voltage only, from ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - setup at SS
+   * - ``place4136``
+     - threshold voltage only, from ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - setup at SS
+   * - ``place4910``
+     - threshold voltage only, from ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_L``
+     - setup at SS
+   * - ``wire17678``
+     - threshold voltage only, from ``BUFx8_ASAP7_75t_R``
+     - ``BUFx8_ASAP7_75t_L``
+     - setup at SS
 
-That is 2 of the frozen design's 80,380 logic instances (``make eco-count``);
-no instance was removed, resized or moved, and refill took out and put back
-fill cells around the two buffers. Besides the buffers' own nets, the ECO
-rerouted 27 signal nets: 25 that share a cell with them, and 2 that OpenROAD's
-checker found too close to rerouted ones; no clock net was rerouted. Ports, pins, outline, grid and macros are
-those of the frozen design, so the abstract and the bump map above hold
-unchanged.
+That is 7 of the frozen design's 80,332 logic instances (cells with signal
+pins and macros, ``make eco-count``), 0.01% against the limit of 5%. No
+instance was removed or moved, and no banned cell is left. Refill took out
+and put back fill cells around the changed cells.
 
-With the late kit, setup at SS is +11.7 ps in mode ``func`` (+22.8 ps in the
-frozen design with the installed kit) and hold at FF +4.4 ps. The clock
-insertion rises by 4 to 6 ps at SS:
+The ECO routed again the nets on the changed cells' pins, and with each
+such net of at most eight pins the other nets of its cells: 8 neighbouring
+nets in the design step and 86 in the timing step. A clock net, a net of
+more than eight pins or a net on a macro pin is not taken along. OpenROAD's
+checker then found five markers at three spots that a 6 um box around each
+also reports, and their five nets (``net3915``, ``net4137``, ``_050918_``,
+``_051243_`` and ``_051296_``) were routed once more. Markers that the small
+box does not report are left out, because the checker reports such markers
+in the frozen database too (eight in the last round, on M2 at y = 139.662 um).
+The router ended with no marker. Against the frozen DEF, the DEF of run 023
+has new wires on 104 signal nets, two of them the buffers' new output nets,
+and on no clock net.
+
+Ports, pins, outline, grid and macros are those of the frozen design. The
+sign-off configuration's frozen check passed 4 of 4 items (logic, ports,
+pins and outline), and the supply nets, pins and macro placements of the
+two DEFs are equal, so the abstract and the bump map above hold unchanged.
+
+Timing in mode ``func``, each after extraction with its kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS
+     - Hold at FF
+   * - frozen, run 022, installed kit
+     - +16.1 ps
+     - +4.2 ps
+   * - frozen, run 022, late kit
+     - -0.17 ps
+     - +3.79 ps
+   * - after the ECO, run 023, late kit
+     - +6.17 ps
+     - +4.16 ps
+
+Setup at SS was -0.21 ps after the design step's buffer, at the start of
+setup repair. Mode ``shift`` meets setup and hold at SS and FF before and
+after the ECO. With the late kit the clock insertion of the ECO's database
+rises by 3 to 6 ps at SS and by 2 to 4 ps at FF against the frozen design
+with the installed kit (``scripts/clock_report.tcl`` on the final database
+of run 023 and its late-kit SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -606,18 +676,22 @@ insertion rises by 4 to 6 ps at SS:
      - Insertion at SS (spread)
      - Insertion at FF (spread)
    * - ``core_clk``
-     - 377.1 ps (338.9 to 420.1)
-     - 236.5 ps (220.4 to 269.0)
+     - 369.3 ps (331.8 to 418.7)
+     - 229.0 ps (212.7 to 265.6)
    * - ``word_clk``
-     - 222.6 ps (210.6 to 229.7)
-     - 143.4 ps (132.9 to 152.4)
+     - 226.7 ps (214.1 to 236.4)
+     - 147.3 ps (136.8 to 154.9)
    * - ``hclk``
-     - 164.5 ps (151.9 to 173.9)
-     - 107.7 ps (96.8 to 115.5)
+     - 167.9 ps (153.3 to 177.0)
+     - 110.4 ps (98.4 to 117.5)
 
-The ECO's full sign-off run, with the late kit's Liberty and extraction
-rules, gives SIGNOFF PASS (run 018); an earlier version of it failed only the
-routing check, on two M2 corner-spacing markers that the ECO now mends. Take the ECO's views from ``build/hmc/eco/views``
-(``make eco-views``): they replace those of the frozen design. The late kit changes no cell's timing
-tables, only which cells may be used, so its models are written with the
-same Liberty files and the ECO's late-kit SPEF.
+The SRAM clock pins lie 4 ps to 27 ps after the ``core_clk`` mean at SS.
+
+SIGNOFF_PLACEHOLDER
+
+``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
+and they replace those of the frozen design. They were not written in run
+023, so the views and figures of the sections above are those of the frozen
+design. The late kit changes no cell's timing tables, only which cells may
+be used, so the ECO's models are written with the same Liberty files and
+the ECO's late-kit SPEF.

@@ -3,9 +3,10 @@
 # views, and sign off both (make signoff).
 #
 # The frozen design's sign-off starts as soon as its GDS is built, and runs
-# beside the ECO, the own checks and the views; the ECO's sign-off starts as
-# soon as the ECO and its count are built. Every step runs, and the script
-# fails at the end if any step failed or either verdict is not SIGNOFF PASS.
+# beside the ECO; the ECO's sign-off starts once the ECO and its count are
+# built and the frozen sign-off has ended, and runs beside the own checks
+# and the views. Every step runs, and the script fails at the end if any
+# step failed or either verdict is not SIGNOFF PASS.
 # MAKE and SIGNOFF name the commands, so that a test can stand stubs in.
 
 set -uo pipefail
@@ -52,6 +53,9 @@ eco_built=1
 for name in latekit eco eco-count; do
   step "$name" || { failed="$failed $name"; eco_built=0; }
 done
+# Two sign-off runs side by side do not fit the memory: one alone took up
+# to 24.5 GB of the 47 (run 024's record)
+wait "$frozen" || failed="$failed hmc"
 eco=""
 if [ "$eco_built" -eq 1 ]; then
   echo "== signoff run signoff/hmc_eco.toml"
@@ -71,7 +75,6 @@ for name in eco-scan-sim eco-xcheck-netlist eco-views; do
   step "$name" || failed="$failed $name"
 done
 
-wait "$frozen" || failed="$failed hmc"
 if [ -n "$eco" ]; then
   wait "$eco" || failed="$failed hmc_eco"
 fi
