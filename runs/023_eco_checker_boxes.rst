@@ -116,5 +116,32 @@ The ``goals`` check of that partial run reported three goals as measured by
 no check of the run (the bench figures and the die area come from checks
 that ``--only`` left out); it is judged in the full runs.
 
-Not done here: the ECO's full sign-off run on this database, and a clean
-``make signoff`` with commit 8b4d976 (run 024).
+The ECO's full sign-off run on this database, ``signoff run
+signoff/hmc_eco.toml -j 6`` with the late kit, from 04:41 to 05:25 (44 min):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 217 s
+   PASS  slack        42 of 42 items passed, 596 s
+   PASS  routing      5 of 5 items passed, 2165 s
+   PASS  drc          3 of 3 items passed, 2406 s
+   PASS  rtl          7 of 7 items passed, 2608 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hmc_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its figures: setup +6.17 ps at SS and hold +4.16 ps at FF in both modes;
+clock slew 34.2 ps at TT, ``core_clk`` port skew 36.0 ps at SS; static IR
+drop 1.96% on VDD and 2.28% on VSS at 121.49 mW; 2 cells added, 5 resized,
+102 nets rerouted; ``eco_changed_pct`` 0.0087. ``lock`` was not applicable
+in a folder outside the project's.
+
+Memory: sampled every 20 s from 05:10 to the end, the machine held up to
+24.5 GB, most of it this sign-off run (one process of 8.8 GB throughout and
+OpenROAD sessions of up to 11.7 GB), with a smaller analysis beside it. From
+04:41 a clean ``make signoff`` of commit 0411126 ran beside it, and at 05:08
+the kernel's out-of-memory killer stopped that run's detailed router four
+minutes in, at 25.6 GB (``Out of memory: Killed process 9398
+(openroad.bin)``). Two sign-off runs side by side, or one beside the
+router, do not fit the machine's 47 GB.
+
+Not done here: a clean ``make signoff`` with commit 8b4d976 (run 024).
