@@ -398,9 +398,9 @@ example, ``mx_valid`` may rise up to 49 ps and fall up to 63 ps after
 ``core_clk`` reaches the block's pin and must hold for 219 ps after it, and
 ``mx_ready`` changes 724 ps after that edge at 10 fF (the views of run 022,
 with the input figures timed on ``hmc_SS.lib`` alone in OpenSTA). These
-figures include the block's clock insertion,
-which is why your registers on the matrix bus must be clocked close to the
-block's mean arrival and not at its clock pin.
+figures include the block's clock insertion, which is why your registers on
+the matrix bus must be clocked close to the block's mean arrival and not at
+its clock pin.
 
 Scan and test mode
 ------------------
@@ -622,7 +622,7 @@ buffer:
      - setup at SS
 
 That is 7 of the frozen design's 80,332 logic instances (cells with signal
-pins and macros, ``make eco-count``), 0.01% against the limit of 5%. No
+pins and macros, ``make eco-count``), 0.01% against the specification's 5%. No
 instance was removed or moved, and no banned cell is left. Refill took out
 and put back fill cells around the changed cells.
 
@@ -666,8 +666,8 @@ Setup at SS was -0.21 ps after the design step's buffer, at the start of
 setup repair. Mode ``shift`` meets setup and hold at SS and FF before and
 after the ECO. With the late kit the clock insertion of the ECO's database
 rises by 3 to 6 ps at SS and by 2 to 4 ps at FF against the frozen design
-with the installed kit (``scripts/clock_report.tcl`` on the final database
-of run 023 and its late-kit SPEF):
+with the installed kit (``scripts/clock_report.tcl`` run on the final
+database of run 023 with its late-kit SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +687,13 @@ of run 023 and its late-kit SPEF):
 
 The SRAM clock pins lie 4 ps to 27 ps after the ``core_clk`` mean at SS.
 
-SIGNOFF_PLACEHOLDER
+The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
+Liberty files and extraction rules) on the final database of run 023 gives
+SIGNOFF PASS, with 29 checks passed and 5 not applicable. It finds setup
++6.17 ps at SS and hold +4.16 ps at FF, a clock slew of 34.2 ps at TT against the specification's
+60 ps, a ``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a
+static IR drop of 1.96% on VDD and 2.28% on VSS at 121.49 mW, of which
+89.9 mW are the macros' estimate.
 
 ``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
 and they replace those of the frozen design. They were not written in run
