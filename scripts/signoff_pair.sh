@@ -2,11 +2,11 @@
 # Build the frozen design and the late-kit ECO, run the own checks and the
 # views, and sign off both (make signoff).
 #
-# The frozen design's sign-off starts as soon as its GDS is built, and runs
-# beside the ECO; the ECO's sign-off starts once the ECO and its count are
-# built and the frozen sign-off has ended, and runs beside the own checks
-# and the views. Every step runs, and the script fails at the end if any
-# step failed or either verdict is not SIGNOFF PASS.
+# The ECO is built alone once the frozen design is, and the two sign-off
+# runs follow one after the other, each beside its design's own checks and
+# views, because none of these three fits the memory beside another. Every
+# step runs, and the script fails at the end if any step failed or either
+# verdict is not SIGNOFF PASS.
 # MAKE and SIGNOFF name the commands, so that a test can stand stubs in.
 
 set -uo pipefail
@@ -46,16 +46,22 @@ if ! "$make" --no-print-directory final; then
   exit 1
 fi
 
-echo "== signoff run signoff/hmc.toml"
-sign signoff signoff/hmc.toml -j "$frozen_jobs" & frozen=$!
-
+# Build the ECO alone: its route check took up to 28.6 GB, and the kernel
+# stopped it beside the frozen sign-off run (run 024)
 eco_built=1
 for name in latekit eco eco-count; do
   step "$name" || { failed="$failed $name"; eco_built=0; }
 done
-# Two sign-off runs side by side do not fit the memory: one alone took up
-# to 24.5 GB of the 47 (run 024's record)
+
+# Sign off the frozen design beside its own checks
+echo "== signoff run signoff/hmc.toml"
+sign signoff signoff/hmc.toml -j "$frozen_jobs" & frozen=$!
+for name in bumps scan-sim xcheck xcheck-netlist views; do
+  step "$name" || failed="$failed $name"
+done
 wait "$frozen" || failed="$failed hmc"
+
+# Sign off the ECO beside its own checks
 eco=""
 if [ "$eco_built" -eq 1 ]; then
   echo "== signoff run signoff/hmc_eco.toml"
@@ -63,10 +69,6 @@ if [ "$eco_built" -eq 1 ]; then
 else
   failed="$failed hmc_eco"
 fi
-
-for name in bumps scan-sim xcheck xcheck-netlist views; do
-  step "$name" || failed="$failed $name"
-done
 for name in eco-scan-sim eco-xcheck-netlist eco-views; do
   if [ "$eco_built" -eq 0 ]; then
     failed="$failed $name"
@@ -74,10 +76,10 @@ for name in eco-scan-sim eco-xcheck-netlist eco-views; do
   fi
   step "$name" || failed="$failed $name"
 done
-
 if [ -n "$eco" ]; then
   wait "$eco" || failed="$failed hmc_eco"
 fi
+
 if [ -n "$failed" ]; then
   echo "signoff: not passed:$failed"
   exit 1
