@@ -7,8 +7,9 @@ left out) and 20 SRAM macros (run 022), with its signal pins on the top,
 left and bottom edges, a corner left free for the chip's process monitor,
 and its supplies on the M9 straps of its own power grid. The frozen design
 is the one that ``make signoff`` built from a clean clone in run 022, and
-its sign-off passed. Figures name the run that produced them. Those of the
-views come from ``make views`` on the final database of run 022.
+again in run 024, byte for byte the same database, and its sign-off passed
+in both. Figures name the run that produced them. Those of the views come
+from ``make views`` on the final database of run 022.
 
 Outline and placement
 ---------------------
@@ -579,7 +580,8 @@ Late-kit ECO
 The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 ``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
 M4 and 5% on M5 to M7. The frozen design of run 022 holds none of the
-banned cells. The ECO (``make latekit eco eco-count``, run 023) ran on the
+banned cells. The ECO (``make latekit eco eco-count``, run 023, repeated
+byte for byte in run 024) ran on the
 frozen final database of run 022 with the late kit's extraction. Its design
 step buffered one net over the slew limit, and its timing step repaired
 setup at SS by sizing and threshold-voltage swaps only and added one hold
@@ -690,14 +692,14 @@ The SRAM clock pins lie 4 ps to 27 ps after the ``core_clk`` mean at SS.
 The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
 Liberty files and extraction rules) on the final database of run 023 gives
 SIGNOFF PASS, with 29 checks passed and 5 not applicable. It finds setup
-+6.17 ps at SS and hold +4.16 ps at FF, a clock slew of 34.2 ps at TT against the specification's
-60 ps, a ``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a
++6.17 ps at SS and hold +4.16 ps at FF, a clock slew of 34.2 ps at TT
+against the specification's 60 ps, a ``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a
 static IR drop of 1.96% on VDD and 2.28% on VSS at 121.49 mW, of which
 89.9 mW are the macros' estimate.
 
 ``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
-and they replace those of the frozen design. They were not written in run
-023, so the views and figures of the sections above are those of the frozen
-design. The late kit changes no cell's timing tables, only which cells may
+and they replace those of the frozen design. Run 024 wrote them and their
+check passed. The figures of the sections above are those of the frozen
+design's views of run 022. The late kit changes no cell's timing tables, only which cells may
 be used, so the ECO's models are written with the same Liberty files and
 the ECO's late-kit SPEF.

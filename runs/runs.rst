@@ -225,3 +225,12 @@ record of each run is in this folder under the run's number.
      -
      - ECO 0 router markers after three rounds
      - ECO 7 of 80,332 logic instances changed
+   * - 024
+     - 1d0ea39, clean clone; the ECO part again in the same folder, in the order of 1e854b8
+     - ``make signoff``: frozen design SIGNOFF PASS and its own steps passed; the ECO's route check stopped for memory beside the frozen sign-off; run again after it, the ECO SIGNOFF PASS and its own steps passed
+     - +16.1 (SS, extracted); ECO +6.17 (SS, late kit)
+     - 0.0
+     - +4.2 FF; ECO +4.16 FF
+     - 0
+     - 0 router markers; databases equal to runs 022 and 023 byte for byte
+     - 80,312 cells; ECO 7 changed

@@ -10,47 +10,54 @@ register slave on a 250 MHz fabric clock.
 
 ![Routed layout, run 022](runs/022_routed_layout.png)
 
-The frozen design is signed off from a clean checkout: in run 022, `make
-signoff` in a fresh clone of commit f5ee415 rebuilt it from an empty build
-folder in 1 hour 53 minutes, and `signoff run signoff/hmc.toml` gave SIGNOFF
-PASS in one piece (28 checks, `record` within 2% of `runs/signoff.csv` on
-all 17 figures). Setup and hold are met in both modes at SS, TT and FF
-(+16.1 ps of setup at SS, +4.2 ps of hold at FF), static IR drop is 1.96% on
-VDD and 2.27% on VSS, and DRC, LVS, equivalence and the `rtl` comparison
-pass. RTL is frozen at commit df02496. Commit f5ee415 made the frozen stages
-repeat exactly: two builds from the same inputs now give byte-identical
-databases through global routing (run 021), where mirroring had made
-earlier rebuilds differ.
+The frozen design is signed off from a clean checkout. In run 024, `make
+signoff` in a fresh clone of commit 1d0ea39 rebuilt it from an empty build
+folder in 1 hour 59 minutes, and `signoff run signoff/hmc.toml` gave SIGNOFF
+PASS (29 checks, the locked limits compared, `record` within 2% of
+`runs/signoff.csv` on all 17 figures), as run 022 had at commit f5ee415.
+Setup and hold are met in both modes at SS, TT and FF (+16.1 ps of setup at
+SS, +4.2 ps of hold at FF), static IR drop is 1.96% on VDD and 2.27% on
+VSS, and DRC, LVS, equivalence and the `rtl` comparison pass. RTL is frozen
+at commit df02496. The flow repeats exactly: run 024's databases, netlist
+and DEF equal run 022's byte for byte, detailed routing and the routed
+repair included.
 
-The late-kit ECO on that database completes and signs off (run 023, commit
-8b4d976, in a second folder): with the late kit, setup at SS was -0.21 ps
-before it, and it added a slew buffer and a hold buffer and resized five
-cells for setup, 7 of 80,332 logic instances (0.0087%), no banned cell.
-Setup is then +6.17 ps at SS and hold +4.16 ps at FF, and its full sign-off
-run gives SIGNOFF PASS (29 checks, `record` 18/18). What held it up in run
-022's tries was its own route check: OpenROAD's checker reports markers in
-a large box that a box of 6 um around the same spot does not (352 in a
-150 x 80 um box of the signed-off frozen database), and the check now keeps
-only markers that the small box reports again (run 023's record).
+The late-kit ECO on that database signs off too. With the late kit, setup at
+SS is -0.21 ps before it; it adds a slew buffer and a hold buffer and
+resizes five cells for setup, 7 of 80,332 logic instances (0.0087%), no
+banned cell, and reaches +6.17 ps of setup at SS and +4.16 ps of hold at FF.
+Its full sign-off run gave SIGNOFF PASS on run 022's database (run 023,
+29 checks, `record` 18/18), and again on run 024's database, which is the
+same (30 checks, the locked limits compared). Its own route check keeps only the
+OpenROAD checker markers that a box of 6 um around each reports again,
+because the checker reports markers in a large box that a small one does
+not (commit 8b4d976, run 023's record).
 
-Release 1.0 is open: no `make signoff` from a clean checkout has yet passed
-for both designs. The frozen design passed in run 022, and the ECO at
-commit 8b4d976 passed on run 022's frozen database in run 023.
+Release 1.0 is open: no single `make signoff` from a clean checkout has yet
+passed for both designs. In run 024 the kernel stopped the ECO's route
+check for memory (28.6 GB) beside the frozen design's sign-off run, and the
+ECO and its sign-off were run again in the same folder afterwards. Since
+commit 1e854b8, `make signoff` builds the ECO alone and runs the two
+sign-off runs one after the other; that order has not yet had a clean run,
+which takes about 3 hours 40 minutes on this machine.
 
 ## Targets
 
 Figures come from the runs named in the column heads and cells, whose records are in
 `runs/`: run 001 at commit 2db4f83; runs 010, 011 and 013, scratch analyses at
-commits cfb8d1d, 222282a and 905560b; run 022, `make signoff` from a clean checkout of commit f5ee415; run
-023, the ECO of commit 8b4d976 on run 022's frozen database and its full
-sign-off run; and the bench, coverage and mutant figures from the sign-off
-command's function checks, which CI runs and both sign-off runs repeated.
+commits cfb8d1d, 222282a and 905560b; runs 022 and 024, `make signoff`
+from clean checkouts of commits f5ee415 and 1d0ea39, which built the same
+frozen database; run 023, the ECO of commit 8b4d976 on run 022's frozen
+database and its full sign-off run, which run 024 repeated on its own
+frozen database; and the bench, coverage and mutant figures from the
+sign-off command's function checks, which CI runs and the sign-off runs
+repeated.
 "Frozen" is the design that make builds from the RTL, "ECO" the late-kit
 ECO on it, judged with the late kit's Liberty and extraction rules.
 
-| Target | Limit | Frozen (run 022) | ECO (run 023, on run 022) |
+| Target | Limit | Frozen (runs 022 and 024) | ECO (runs 023 and 024) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in `make signoff` from a clean checkout | SIGNOFF PASS, 29 checks, in its full sign-off run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `make signoff` from a clean checkout (run 024) | SIGNOFF PASS, 29 checks in run 023 and 30 in run 024 (the locked limits compared), each in a full sign-off run |
 | Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +16.1 ps (sign-off `slack`, 42 of 42) | +6.2 ps (sign-off `slack`, late kit; -0.21 ps before the ECO) |
 | Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.2 ps at FF | met in both modes; +4.2 ps at FF (`slack`) |
 | Mode shift | setup and hold met | met at every corner | met at every corner (`slack`) |
@@ -70,7 +77,7 @@ ECO on it, judged with the late kit's Liberty and extraction rules.
 | Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops; shift simulation passes on the final netlist | shift simulation passes |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 (`mutants`) | same RTL |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches (`coverage`) | same RTL |
-| `make signoff` run time | within six hours from a clean checkout | run 022: frozen design built in 1 h 53 min (detailed routing 72.5 min), signed off in 39 min; the whole run ended after 2 h 34 min, the ECO having stopped | ECO built in 29 min, signed off in 44 min (run 023, in a second folder) |
+| `make signoff` run time | within six hours from a clean checkout | run 024: frozen design built in 1 h 59 min (detailed routing 76.5 min), signed off in 38 min; the run ended after 2 h 47 min, the ECO having been stopped for memory | run 024: ECO built in 26 min, signed off in 35 min after the frozen sign-off; about 3 h 40 min in all in the order of commit 1e854b8 |
 
 ## Closed and open
 
@@ -94,21 +101,24 @@ Closed:
   on the routed wires in two steps, fill, final database, DEF, netlist, SPEF
   and GDS, and the layout picture
 - the frozen design's sign-off from a clean checkout: SIGNOFF PASS in
-  `make signoff` of commit f5ee415 (run 022), with every recorded figure
-  within 2%; its scan and four-state simulations and its views pass there
-- repeatable frozen stages: mirroring runs in a session of its own, and two
-  builds from the same inputs give identical databases through global
-  routing (run 021)
+  `make signoff` of commits f5ee415 (run 022) and 1d0ea39 (run 024), with
+  every recorded figure within 2%; its scan and four-state simulations and
+  its views pass there
+- a repeatable flow: mirroring runs in a session of its own (run 021), and
+  runs 022 and 024 built byte-identical databases, netlists and DEFs
+  through the final database; the ECO on that database repeated exactly
+  too (runs 023 and 024)
 - the late-kit ECO on run 022's frozen layout (`make latekit eco
   eco-count`, run 023): two buffers and five resized cells, no banned cell,
   7 of 80,332 logic instances, SIGNOFF PASS in its full sign-off run; its
   route check keeps only the checker markers that a small box around each
-  reproduces (commit 8b4d976)
+  reproduces (commit 8b4d976); its scan and four-state simulations pass
+  (run 024)
 - the hand-off views of both designs (`make views`, `make eco-views`), each
   written and checked
-- `make signoff`, which builds both designs and signs them off one after
-  the other (`scripts/signoff_pair.sh`, its verdict logic tested with stub
-  commands)
+- `make signoff`, which builds the frozen design and then the ECO, and
+  signs them off one after the other (`scripts/signoff_pair.sh`, its
+  verdict logic tested with stub commands)
 - own checks, each seen to fail on a damaged input (run 003): `make check`,
   `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make clocks`,
   `make vt`, `make bumps`, `make ir`, `make latekit`, `make eco-count` and
@@ -117,17 +127,12 @@ Closed:
 Open:
 
 - one `make signoff` from a clean checkout that passes for both designs
-  with the project's own scripts; then release 1.0. Run 022 at commit
-  f5ee415 signed off the frozen design and stopped in the ECO; the ECO's
-  fixes since (commits d44cbe5, 2116274 and 8b4d976) passed on run 022's
-  frozen database in run 023, outside a clean run. Since commit 1d0ea39,
-  `make signoff` starts the ECO's sign-off once the frozen design's has
-  ended, because a first clean run at commit 0411126 lost its detailed
-  router to the out-of-memory killer beside a sign-off run (run 023's
-  record)
-- whether detailed routing, the repair stage and the ECO repeat exactly:
-  the frozen stages repeat through global routing since run 021, and
-  three ECO tries on one database gave the same repair figures
+  with the project's own scripts; then release 1.0. Run 024 at commit
+  1d0ea39 signed off the frozen design and passed its own steps, and the
+  kernel stopped the ECO's route check for memory beside the frozen
+  sign-off run; the ECO, its own steps and its sign-off then passed in the
+  same folder, run one after the other as commit 1e854b8 now orders them
+  (run 024's record). That order has not had a clean run
 - CI's time against the 20 minutes aimed at: about 25 minutes on run 020's
   machine, 15.7 on run 022's (see Build and test); nothing in the test was
   shortened, so on a machine like run 020's it stays over
@@ -136,12 +141,13 @@ Open:
   cause is not found (run 018)
 - detailed routing's run time: 163 minutes in run 007, 191 in run 014 on a
   shared machine, 124 in run 019 and 127 in run 020 alone on the machine,
-  72.5 in run 022 (six iterations, on a machine whose other stages also ran
-  about 1.4 times faster than in run 020), against about half of run 007's
-  asked; most first-iteration markers sit between two input pins of one
-  cell, which the router's first iteration places on one M2 track (run
-  012), and no setting tried removes them. Run 022 meets the figure, but on
-  another machine and another placement, so it is not counted as closed
+  72.5 in run 022 and 76.5 in run 024 (six iterations, the same routes, on
+  a machine whose other stages also ran about 1.4 times faster than in run
+  020), against about half of run 007's asked; most first-iteration
+  markers sit between two input pins of one cell, which the router's first
+  iteration places on one M2 track (run 012), and no setting tried removes
+  them. Runs 022 and 024 meet the figure, but on another machine and
+  another placement than run 007, so it is not counted as closed
 - the own figures in `signoff/pending`: utilization, SLVT share, clock skew,
   scan shift, four-state reset and the ECO's change count, each with its run
 
@@ -188,19 +194,18 @@ The late-kit ECO works on the frozen final database, in `build/hmc/eco/`:
 eco-views` those of the ECO), and `make ir` analyses static IR drop with the
 instance power of the last sign-off run.
 
-`make signoff` rebuilds the frozen design to GDS and starts its sign-off
-run, builds the late kit, the ECO and its change count beside it, and then
-starts the ECO's sign-off run, beside which it checks the bump feed points
-and runs the project's own simulations and the views of both designs
-(`scripts/signoff_pair.sh`). Two sign-off runs side by side do not fit the
-machine's 47 GB. It fails at the end if any step failed or a
-verdict is not SIGNOFF PASS. From an empty build folder, run 022 built the
-frozen design in 1 hour 53 minutes (detailed routing 72.5 minutes on 12
-threads) and signed it off in 39 minutes; run 020, on a slower machine,
-took 3 hours for the frozen design, 48 minutes for the ECO beside the
-frozen design's sign-off, and 5 hours 13 minutes for every step. The ECO
-alone took 29 minutes and its sign-off 44 on the machine of run 022 (run
-023).
+`make signoff` rebuilds the frozen design to GDS, then builds the late kit,
+the ECO and its change count, then signs off the frozen design beside its
+bump check, simulations and views, and then the ECO beside its own
+simulations and views (`scripts/signoff_pair.sh`). The ECO's route check
+and each sign-off run take 15 to 29 GB, so none of the three runs beside
+another on the machine's 47 GB. It fails at the end if any step failed or
+a verdict is not SIGNOFF PASS. From an empty build folder, run 024 built
+the frozen design in 1 hour 59 minutes (detailed routing 76.5 minutes on 12
+threads) and signed it off in 38 minutes; the ECO took 26 minutes and its
+sign-off 35, so a clean run takes about 3 hours 40 minutes on this
+machine. Run
+020, on a slower machine, took 3 hours for the frozen design alone.
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
