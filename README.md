@@ -134,7 +134,7 @@ Open:
   same folder, run one after the other as commit 1e854b8 now orders them
   (run 024's record). That order has not had a clean run
 - CI's time against the 20 minutes aimed at: about 25 minutes on run 020's
-  machine, 15.7 on run 022's (see Build and test); nothing in the test was
+  machine, 14.2 to 15.7 on run 022's (see Build and test); nothing in the test was
   shortened, so on a machine like run 020's it stays over
 - the first ECO sign-off run's `rtl` failure, which came while the machine
   was out of memory and did not repeat alone or in the second full run; its
@@ -176,7 +176,7 @@ bench runs about 3; `bench` and `coverage` ran beside it (574 and 682 s).
 The flow part reaches the placed database in about 8 minutes there, and CI
 took about 25 minutes. On the faster machine of run 022, `bash .ci/run` in a
 clean clone of commit bb5f5e0, with an empty home folder, passed in 15.7
-minutes (`mutants` 937 s, `bench` and `coverage` 433 s). Both long parts run
+minutes, and for commit 00b21c0 in 14.2 (`mutants` 937 s, `bench` and `coverage` 433 s). Both long parts run
 inside the sign-off command on the frozen RTL, and no check of the test may
 be left out, so the time follows the machine.
 
