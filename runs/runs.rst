@@ -234,3 +234,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers; databases equal to runs 022 and 023 byte for byte
      - 80,312 cells; ECO 7 changed
+   * - 025
+     - 63c20b7, clean clone; release 1.0
+     - ``make signoff``: frozen design and ECO both SIGNOFF PASS, every own step passed, in 3 h 13 min
+     - +16.1 (SS, extracted); ECO +6.17 (SS, late kit)
+     - 0.0
+     - +4.2 FF; ECO +4.16 FF
+     - 0
+     - 0 router markers; databases equal to runs 022 to 024 byte for byte
+     - 80,312 cells; ECO 7 changed
