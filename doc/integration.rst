@@ -7,8 +7,8 @@ left out) and 20 SRAM macros (run 022), with its signal pins on the top,
 left and bottom edges, a corner left free for the chip's process monitor,
 and its supplies on the M9 straps of its own power grid. The frozen design
 is the one that ``make signoff`` built from a clean clone in run 022, and
-again in run 024, byte for byte the same database, and its sign-off passed
-in both. Figures name the run that produced them. Those of the views come
+again in runs 024 and 025 (release 1.0), byte for byte the same database,
+and its sign-off passed in all three. Figures name the run that produced them. Those of the views come
 from ``make views`` on the final database of run 022.
 
 Outline and placement
@@ -581,7 +581,7 @@ The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 ``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
 M4 and 5% on M5 to M7. The frozen design of run 022 holds none of the
 banned cells. The ECO (``make latekit eco eco-count``, run 023, repeated
-byte for byte in run 024) ran on the
+byte for byte in runs 024 and 025) ran on the
 frozen final database of run 022 with the late kit's extraction. Its design
 step buffered one net over the slew limit, and its timing step repaired
 setup at SS by sizing and threshold-voltage swaps only and added one hold

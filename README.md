@@ -10,54 +10,87 @@ register slave on a 250 MHz fabric clock.
 
 ![Routed layout, run 022](runs/022_routed_layout.png)
 
-The frozen design is signed off from a clean checkout. In run 024, `make
-signoff` in a fresh clone of commit 1d0ea39 rebuilt it from an empty build
-folder in 1 hour 59 minutes, and `signoff run signoff/hmc.toml` gave SIGNOFF
-PASS (29 checks, the locked limits compared, `record` within 2% of
-`runs/signoff.csv` on all 17 figures), as run 022 had at commit f5ee415.
-Setup and hold are met in both modes at SS, TT and FF (+16.1 ps of setup at
-SS, +4.2 ps of hold at FF), static IR drop is 1.96% on VDD and 2.27% on
-VSS, and DRC, LVS, equivalence and the `rtl` comparison pass. RTL is frozen
-at commit df02496. The flow repeats exactly: run 024's databases, netlist
-and DEF equal run 022's byte for byte, detailed routing and the routed
-repair included.
+Release 1.0 is signed off. In run 025, `make signoff` in a fresh clone of
+commit 63c20b7, from an empty build folder, built the frozen design and the
+late-kit ECO on it, and both gave SIGNOFF PASS, with every own step of both
+passed, in one run of 3 hours 13 minutes on this machine.
 
-The late-kit ECO on that database signs off too. With the late kit, setup at
+The frozen design meets every locked limit at SS, TT and FF in both
+modes: +16.1 ps of setup at SS, +4.2 ps of hold at FF, static IR
+drop 1.96% on VDD and 2.27% on VSS, and DRC, LVS, equivalence and the `rtl`
+comparison pass. RTL is frozen at commit df02496. The flow repeats exactly:
+runs 022, 024 and 025 built byte-identical databases, netlists and DEFs,
+detailed routing and the routed repair included.
+
+The late-kit ECO on that database signs off at the same limits with the
+late kit's Liberty and raised wire capacitance. With the late kit, setup at
 SS is -0.21 ps before it; it adds a slew buffer and a hold buffer and
 resizes five cells for setup, 7 of 80,332 logic instances (0.0087%), no
-banned cell, and reaches +6.17 ps of setup at SS and +4.16 ps of hold at FF.
-Its full sign-off run gave SIGNOFF PASS on run 022's database (run 023,
-29 checks, `record` 18/18), and again on run 024's database, which is the
-same (30 checks, the locked limits compared). Its own route check keeps only the
-OpenROAD checker markers that a box of 6 um around each reports again,
-because the checker reports markers in a large box that a small one does
-not (commit 8b4d976, run 023's record).
+banned cell, and reaches +6.17 ps of setup at SS and +4.16 ps of hold at
+FF. Its route check keeps only the OpenROAD checker markers that a box of
+6 um around each reports again, because the checker reports markers in a
+large box that a small one does not (commit 8b4d976, run 023's record).
 
-Release 1.0 is open: no single `make signoff` from a clean checkout has yet
-passed for both designs. In run 024 the kernel stopped the ECO's route
-check for memory (28.6 GB) beside the frozen design's sign-off run, and the
-ECO and its sign-off were run again in the same folder afterwards. Since
-commit 1e854b8, `make signoff` builds the ECO alone and runs the two
-sign-off runs one after the other; that order has not yet had a clean run,
-which takes about 3 hours 40 minutes on this machine.
+## Release 1.0
+
+Release 1.0 is commit 63c20b7, which run 025 built and signed off; the
+commits after it add only this note and run 025's record.
+
+Signed off (SIGNOFF PASS in run 025, the locked limits compared):
+
+- the frozen design `hmc`, `signoff/hmc.toml`: 29 checks, `record` within
+  2% of `runs/signoff.csv` on all 17 figures
+- the late-kit ECO, `signoff/hmc_eco.toml`: 30 checks, its `[frozen]`
+  comparison (logic, ports, pins and outline kept), no banned instance and
+  at most 5% of instances changed
+
+The ECO's change count (`make eco-count`, run 025): 2 logic instances added
+(`wire17706`, `hold17707`), 5 resized (`_095231_`, `place4021`,
+`place4136`, `place4910`, `wire17678`), none removed or moved: 7 of 80,332
+logic instances, 0.0087%, against a limit of 5%. Fill and tap cells
+around them changed too (24 added, 29 removed, 63 resized), and 102 nets
+were routed again.
+
+Pending, each with its figure and cause:
+
+- the own figures in `signoff/pending`, which the sign-off command has no
+  check for and which the project's own scripts measure: utilization
+  60.6% (`make finish`), SLVT share 0.00% (`make vt`), clock skew 85.3 ps
+  on `core_clk` at SS (`make clocks`), scan shift on all 16 chains
+  (`make scan-sim`, `make eco-scan-sim`), four-state reset (`make xcheck`,
+  `make xcheck-netlist`, `make eco-xcheck-netlist`) and the ECO's change
+  count (`make eco-count`), all met in run 025
+- CI's time against the 20 minutes aimed at: 14.2 to 15.7 minutes on this
+  machine, about 25 on run 020's slower machine; the function checks inside
+  the sign-off command (`mutants` about 16 minutes here) set it, and none
+  may be left out
+- detailed routing's run time against about half of run 007's 163 minutes:
+  59 minutes in run 025 and 72.5 to 76.5 in runs 022 and 024, but on
+  another machine and another placement than run 007's, so it is not
+  counted as closed; most first-iteration markers sit between two input
+  pins of one cell, which the router's first iteration places on one M2
+  track (run 012)
+- the first ECO sign-off run's `rtl` failure in run 018, which came while
+  the machine was out of memory and did not repeat alone or in any later
+  full run; its cause is not found
 
 ## Targets
 
 Figures come from the runs named in the column heads and cells, whose records are in
 `runs/`: run 001 at commit 2db4f83; runs 010, 011 and 013, scratch analyses at
-commits cfb8d1d, 222282a and 905560b; runs 022 and 024, `make signoff`
-from clean checkouts of commits f5ee415 and 1d0ea39, which built the same
-frozen database; run 023, the ECO of commit 8b4d976 on run 022's frozen
-database and its full sign-off run, which run 024 repeated on its own
-frozen database; and the bench, coverage and mutant figures from the
+commits cfb8d1d, 222282a and 905560b; runs 022, 024 and 025, `make signoff`
+from clean checkouts of commits f5ee415, 1d0ea39 and 63c20b7, which built
+the same frozen database; run 023, the ECO of commit 8b4d976 on run 022's
+frozen database and its full sign-off run, which runs 024 and 025 repeated
+on their own frozen databases, byte for byte; and the bench, coverage and mutant figures from the
 sign-off command's function checks, which CI runs and the sign-off runs
 repeated.
 "Frozen" is the design that make builds from the RTL, "ECO" the late-kit
 ECO on it, judged with the late kit's Liberty and extraction rules.
 
-| Target | Limit | Frozen (runs 022 and 024) | ECO (runs 023 and 024) |
+| Target | Limit | Frozen (runs 022, 024 and 025) | ECO (runs 023, 024 and 025) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `make signoff` from a clean checkout (run 024) | SIGNOFF PASS, 29 checks in run 023 and 30 in run 024 (the locked limits compared), each in a full sign-off run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the locked limits compared, in `make signoff` from a clean checkout (runs 024 and 025; 28 in run 022) | SIGNOFF PASS, 30 checks (the locked limits compared), in the same `make signoff` as the frozen design (run 025); 29 in run 023 |
 | Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +16.1 ps (sign-off `slack`, 42 of 42) | +6.2 ps (sign-off `slack`, late kit; -0.21 ps before the ECO) |
 | Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.2 ps at FF | met in both modes; +4.2 ps at FF (`slack`) |
 | Mode shift | setup and hold met | met at every corner | met at every corner (`slack`) |
@@ -77,7 +110,7 @@ ECO on it, judged with the late kit's Liberty and extraction rules.
 | Scan chains | 16 (14 core, 1 word, 1 hclk) | 16, all 16,808 scannable flops; shift simulation passes on the final netlist | shift simulation passes |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 19 of 20 (`mutants`) | same RTL |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches (`coverage`) | same RTL |
-| `make signoff` run time | within six hours from a clean checkout | run 024: frozen design built in 1 h 59 min (detailed routing 76.5 min), signed off in 38 min; the run ended after 2 h 47 min, the ECO having been stopped for memory | run 024: ECO built in 26 min, signed off in 35 min after the frozen sign-off; about 3 h 40 min in all in the order of commit 1e854b8 |
+| `make signoff` run time | within six hours from a clean checkout | run 025: frozen design built in 1 h 40 min (detailed routing 59 min), signed off in 31.5 min | run 025: ECO built in 24.5 min, signed off in 37 min; 3 h 13 min in all |
 
 ## Closed and open
 
@@ -85,8 +118,7 @@ Closed:
 
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
   table (`doc/design_review.rst`) and integration notes
-  (`doc/integration.rst`, figures from runs 014, 017 and 018, the layout
-  and ECO last signed off together)
+  (`doc/integration.rst`, figures from runs 022 to 025)
 - reference model and decoder (`model/`) with 35 tests
 - RTL of every unit at full size, four lanes, with scan ports; frozen at
   commit df02496
@@ -100,20 +132,21 @@ Closed:
   and timing repair at SS and FF, global and detailed routing, a repair stage
   on the routed wires in two steps, fill, final database, DEF, netlist, SPEF
   and GDS, and the layout picture
-- the frozen design's sign-off from a clean checkout: SIGNOFF PASS in
-  `make signoff` of commits f5ee415 (run 022) and 1d0ea39 (run 024), with
-  every recorded figure within 2%; its scan and four-state simulations and
-  its views pass there
+- release 1.0: one `make signoff` from a clean checkout of commit 63c20b7
+  (run 025) built both designs and gave SIGNOFF PASS for each, with every
+  own step of both passed; the frozen design had passed in `make signoff`
+  of commits f5ee415 (run 022) and 1d0ea39 (run 024) too, with every
+  recorded figure within 2%
 - a repeatable flow: mirroring runs in a session of its own (run 021), and
-  runs 022 and 024 built byte-identical databases, netlists and DEFs
+  runs 022, 024 and 025 built byte-identical databases, netlists and DEFs
   through the final database; the ECO on that database repeated exactly
-  too (runs 023 and 024)
+  too (runs 023, 024 and 025)
 - the late-kit ECO on run 022's frozen layout (`make latekit eco
   eco-count`, run 023): two buffers and five resized cells, no banned cell,
   7 of 80,332 logic instances, SIGNOFF PASS in its full sign-off run; its
   route check keeps only the checker markers that a small box around each
   reproduces (commit 8b4d976); its scan and four-state simulations pass
-  (run 024)
+  (runs 024 and 025)
 - the hand-off views of both designs (`make views`, `make eco-views`), each
   written and checked
 - `make signoff`, which builds the frozen design and then the ECO, and
@@ -126,28 +159,22 @@ Closed:
 
 Open:
 
-- one `make signoff` from a clean checkout that passes for both designs
-  with the project's own scripts; then release 1.0. Run 024 at commit
-  1d0ea39 signed off the frozen design and passed its own steps, and the
-  kernel stopped the ECO's route check for memory beside the frozen
-  sign-off run; the ECO, its own steps and its sign-off then passed in the
-  same folder, run one after the other as commit 1e854b8 now orders them
-  (run 024's record). That order has not had a clean run
 - CI's time against the 20 minutes aimed at: about 25 minutes on run 020's
   machine, 14.2 to 15.7 on run 022's (see Build and test); nothing in the test was
   shortened, so on a machine like run 020's it stays over
 - the first ECO sign-off run's `rtl` failure, which came while the machine
-  was out of memory and did not repeat alone or in the second full run; its
-  cause is not found (run 018)
+  was out of memory and did not repeat alone or in any later full run
+  (runs 019 to 025); its cause is not found (run 018)
 - detailed routing's run time: 163 minutes in run 007, 191 in run 014 on a
   shared machine, 124 in run 019 and 127 in run 020 alone on the machine,
-  72.5 in run 022 and 76.5 in run 024 (six iterations, the same routes, on
-  a machine whose other stages also ran about 1.4 times faster than in run
-  020), against about half of run 007's asked; most first-iteration
-  markers sit between two input pins of one cell, which the router's first
-  iteration places on one M2 track (run 012), and no setting tried removes
-  them. Runs 022 and 024 meet the figure, but on another machine and
-  another placement than run 007, so it is not counted as closed
+  72.5 in run 022, 76.5 in run 024 and 59 in run 025 (six iterations, the
+  same routes, on a machine whose other stages also ran about 1.4 times
+  faster than in run 020), against about half of run 007's asked; most
+  first-iteration markers sit between two input pins of one cell, which the
+  router's first iteration places on one M2 track (run 012), and no setting
+  tried removes them. Runs 022, 024 and 025 meet the figure, but on another
+  machine and another placement than run 007, so it is not counted as
+  closed
 - the own figures in `signoff/pending`: utilization, SLVT share, clock skew,
   scan shift, four-state reset and the ECO's change count, each with its run
 
@@ -198,14 +225,14 @@ instance power of the last sign-off run.
 the ECO and its change count, then signs off the frozen design beside its
 bump check, simulations and views, and then the ECO beside its own
 simulations and views (`scripts/signoff_pair.sh`). The ECO's route check
-and each sign-off run take 15 to 29 GB, so none of the three runs beside
+and each sign-off run take 15 to 36 GB, so none of the three runs beside
 another on the machine's 47 GB. It fails at the end if any step failed or
-a verdict is not SIGNOFF PASS. From an empty build folder, run 024 built
-the frozen design in 1 hour 59 minutes (detailed routing 76.5 minutes on 12
-threads) and signed it off in 38 minutes; the ECO took 26 minutes and its
-sign-off 35, so a clean run takes about 3 hours 40 minutes on this
-machine. Run
-020, on a slower machine, took 3 hours for the frozen design alone.
+a verdict is not SIGNOFF PASS. From an empty build folder, run 025 built
+the frozen design in 1 hour 40 minutes (detailed routing 59 minutes on 12
+threads), the ECO in 24.5 minutes, and signed off the two in 31.5 and
+37 minutes: 3 h 13 min in all on this machine (run 024: frozen design
+1 hour 59 minutes, detailed routing 76.5). Run 020, on a slower machine,
+took 3 hours for the frozen design alone.
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
