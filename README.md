@@ -60,7 +60,7 @@ Pending, each with its figure and cause:
   (`make scan-sim`, `make eco-scan-sim`), four-state reset (`make xcheck`,
   `make xcheck-netlist`, `make eco-xcheck-netlist`) and the ECO's change
   count (`make eco-count`), all met in run 025
-- CI's time against the 20 minutes aimed at: 14.2 to 15.7 minutes on this
+- CI's time against the 20 minutes aimed at: 13.4 to 15.7 minutes on this
   machine, about 25 on run 020's slower machine; the function checks inside
   the sign-off command (`mutants` about 16 minutes here) set it, and none
   may be left out
@@ -160,7 +160,7 @@ Closed:
 Open:
 
 - CI's time against the 20 minutes aimed at: about 25 minutes on run 020's
-  machine, 14.2 to 15.7 on run 022's (see Build and test); nothing in the test was
+  machine, 13.4 to 15.7 on run 022's (see Build and test); nothing in the test was
   shortened, so on a machine like run 020's it stays over
 - the first ECO sign-off run's `rtl` failure, which came while the machine
   was out of memory and did not repeat alone or in any later full run
@@ -203,7 +203,7 @@ bench runs about 3; `bench` and `coverage` ran beside it (574 and 682 s).
 The flow part reaches the placed database in about 8 minutes there, and CI
 took about 25 minutes. On the faster machine of run 022, `bash .ci/run` in a
 clean clone of commit bb5f5e0, with an empty home folder, passed in 15.7
-minutes, and for commit 00b21c0 in 14.2 (`mutants` 937 s, `bench` and `coverage` 433 s). Both long parts run
+minutes, for commit 00b21c0 in 14.2 (`mutants` 937 s, `bench` and `coverage` 433 s), and for commit 7efa0f4 in 13.4. Both long parts run
 inside the sign-off command on the frozen RTL, and no check of the test may
 be left out, so the time follows the machine.
 
