@@ -21,7 +21,9 @@ COMMON_SETTINGS := DESIGN_JSON PLATFORM_DIR LIB_DIR LEF_DIR TECH_LEF SITE MACROS
 SYNTH_SETTINGS := $(sort $(COMMON_SETTINGS) DESIGN_SOURCES $(filter-out %_SETTINGS,$(filter SYNTH_%,$(.VARIABLES))))
 FLOOR_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter FLOOR_%,$(.VARIABLES))) SCAN_SWAP PDN_M6_PITCH $(filter PDN_MESH_%,$(.VARIABLES)))
 PDN_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter PDN_%,$(.VARIABLES))) FLOOR_MACRO_HALO)
-GPLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SCAN_%,$(.VARIABLES))) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
+GSPARE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SPARE_%,$(.VARIABLES))) REPAIR_DONT_USE FLOOR_MACRO_HALO)
+PLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SCAN_%,$(.VARIABLES))) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
+SPARE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SPARE_%,$(.VARIABLES))) REPAIR_DONT_USE FLOOR_MACRO_HALO)
 PLACE_SETTINGS := $(sort $(COMMON_SETTINGS) PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 REPORT_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter REPORT_%,$(.VARIABLES))))
 REPAIR_SETTINGS := CORNERS REPAIR_DONT_USE REPAIR_DELAY_CELLS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS
@@ -47,13 +49,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth units floorplan pdn gplace place report check ci ci-background early clean test test-model test-scripts test-function FORCE
+.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function FORCE
 all: report check
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 gplace: $(BUILD_DIR)/3_5_gplace.odb
+spares: $(BUILD_DIR)/3_6_spares.odb
 place: $(BUILD_DIR)/4_place.odb
 report: $(BUILD_DIR)/reports/place_timing.txt
 
@@ -106,8 +109,16 @@ $(BUILD_DIR)/3_5_gplace.odb: $(STAMPS)/gplace
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_5_gplace.log | grep --line-buffered -E "^(==|scan:)|Error|ERROR" || true
 	@test $@ -nt $<
 
+# Add the spare cells, placed and fixed
+$(STAMPS)/spares: $(BUILD_DIR)/3_5_gplace.odb FORCE
+	$(call stamp,$< flow/spares.tcl flow/settings.tcl,$(SPARE_SETTINGS))
+
+$(BUILD_DIR)/3_6_spares.odb: $(STAMPS)/spares
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/3_6_spares.log | grep --line-buffered -E "^spares:|Error|ERROR" || true
+	@test $@ -nt $<
+
 # Repair and legalize the placement
-$(STAMPS)/place: $(BUILD_DIR)/3_5_gplace.odb FORCE
+$(STAMPS)/place: $(BUILD_DIR)/3_6_spares.odb FORCE
 	$(call stamp,$< $(SDC) flow/detail_place.tcl flow/mirror.tcl flow/settings.tcl,$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place
@@ -260,12 +271,13 @@ views:
 # verdict is not SIGNOFF PASS.
 SIGNOFF_FROZEN_JOBS ?= 8
 SIGNOFF_ECO_JOBS ?= 7
+SIGNOFF_RECORD ?=
 
 eco-views:
 	$(MAKE) --no-print-directory views VIEWS_DESIGN=$(BUILD_DIR)/eco
 
 signoff:
-	MAKE="$(MAKE)" BUILD_DIR=$(BUILD_DIR) SIGNOFF_FROZEN_JOBS=$(SIGNOFF_FROZEN_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) \
+	MAKE="$(MAKE)" BUILD_DIR=$(BUILD_DIR) SIGNOFF_FROZEN_JOBS=$(SIGNOFF_FROZEN_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
 	  scripts/signoff_pair.sh
 
 # Check the floorplan and scan targets on the placed database

@@ -52,7 +52,8 @@ In ``func`` all clocks run at speed and ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` all three clocks run at 100 MHz and both are 1. Capture uses the
 functional clocks and is covered by ``func`` timing. Full scan has 16 chains:
 14 on ``core_clk`` and one each on ``word_clk`` and ``hclk``. The reset
-synchronizer flops are the only non-scan flops. Clock gates are ICG cells with
+synchronizer flops and the spare flops (see Spare cells) are the only non-scan
+flops. Clock gates are ICG cells with
 ``SE`` on ``scan_en``. ``test_mode`` also holds every SRAM chip enable low, so
 that shifting writes nothing.
 
@@ -652,6 +653,78 @@ rotated macro would turn its fins and gates. The index macro (14.63 x 6 um) is
 wider than a 14 um channel, so it sits above its cluster. The first synthesis
 sets the outline at 52% utilization (standard cells and macros over the core
 area).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later logic change be made in metal only. Such a fix is
+most often a few gates in a unit's control logic, in the register slave or
+on one side of an output FIFO, sometimes with a register or two. The spares
+are therefore placed in groups, each enough for one such fix, and every group
+holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Count
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``INVx4``, ``BUFx4``, ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``DFFHQNx1``
+     - 2
+   * - ``TIELOx1``
+     - 2, one a row
+
+A group is 23 cells and 2.65 um2, in two abutted rows about 5.4 um long. The
+cells are in the logic's own flavour and at x1 drive or more. None is on the
+flow's dont-use list or among the cells that the late kit bans (``XOR2xp5``,
+``XNOR2xp5``, ``MAJIxp5``, every ``AOI333`` and ``OAI333``), so that a
+metal-only change after the late-kit ECO can use every spare, and none is
+SLVT. ``AO22x1`` with an inverter makes a multiplexer.
+
+Each unit gets one group for every 120 um2 of its synthesized cells, shared
+between the clock domains of its registers by their register counts, and at
+least one in every domain where it has 16 registers or more. A domain then
+gets further groups until nine in ten of its registers lie within 25 um
+(Manhattan) of a group, so that every fix is a short route from its logic.
+The groups are centred on a k-means split of the domain's registers after
+global placement. Each is then moved to the nearest place in the rows that is
+clear of the process-monitor keep-out, of every macro with its halo, and of
+each lane's central channel, which the lane's read buses use, all widened by
+1 um. Registers in the macro band (in the channels and between the bank rows)
+are up to about 70 um from a group, because no group fits there.
+
+In run 026 this gave 73 groups, 1,679 cells and 193.7 um2, which is 1.8% of
+the 10,793 um2 of logic cells after global placement. That is at the upper end
+of the usual 1% to 2% of the standard-cell area, because a short reach in
+every unit takes more groups than the area alone would.
+
+Every spare input is tied to the tie cell of its row, so that a metal change
+can lift it, and every output is left open. The clock pin of each spare flop
+is on the clock port of its domain (``core_clk``, ``word_clk`` or ``hclk``),
+ahead of every clock gate, so the clock tree builder balances it with the
+other registers. A flop with its clock tied off would add no clock load, but
+a fix would then have to join a clock net in metal, and that wire would add
+skew that nothing repairs afterwards. The spare flops are not scan flops and
+stay out of the scan chains, so a register that a fix builds from them is not
+scanned.
+
+The spares are named ``spare_NN_`` for group NN, and are FIXED from the spare
+stage on. The gates, tie cells and tie nets are dont_touch. The flops are not,
+because a dont_touch flop stops the clock tree builder. The floorplan check
+(``make check``, and in CI) holds the spares to this plan: complete groups,
+1% to 2% of the logic area, no barred or SLVT cell, fixed, tied, outputs
+open, flops on a clock port, clear of every zone above, nine in ten registers
+of each unit outside the macro band within 30 um of a group after
+legalization, and none on a scan chain. The late-kit ECO leaves every spare
+as it is, and ``make eco-count`` fails if it moves, resizes, removes or
+reconnects one.
 
 Power
 -----

@@ -56,6 +56,26 @@ SCAN_CHAINS_HCLK = 1
 SCAN_SWAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 SCAN_SYNC_REGISTER = stage
 
+# Spare cells (flow/spares.tcl; the plan is in the specification, Floorplan,
+# Spare cells). One group of SPARE_MIX in two abutted rows, each row with
+# its own tie cell, for every SPARE_AREA_PER_GROUP um2 of a unit's
+# synthesized cells, and at least one for each clock domain of a unit with
+# SPARE_MIN_FLOPS registers or more. No cell that REPAIR_DONT_USE or the late
+# kit (SPARE_BANNED, as in scripts/late_kit.py) bars, and none in SLVT.
+SPARE_PREFIX         = spare_
+SPARE_CELL_SUFFIX    = _ASAP7_75t_L
+SPARE_MIX            = INVx2:2 INVx4:1 BUFx2:2 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 AO22x1:1 XOR2x1:1 XNOR2x1:1 DFFHQNx1:2
+SPARE_TIE            = TIELOx1_ASAP7_75t_L
+SPARE_ROWS           = 2
+SPARE_AREA_PER_GROUP = 120
+SPARE_MIN_FLOPS      = 16
+SPARE_REACH          = 25
+SPARE_CLEARANCE      = 1
+SPARE_BANNED         = XOR2xp5* XNOR2xp5* MAJIxp5* AOI333* OAI333*
+CHECK_SPARE_SHARE_MIN = 1.0
+CHECK_SPARE_SHARE_MAX = 2.0
+CHECK_SPARE_REACH     = 30
+
 # Power grid
 PDN_RAIL_WIDTH   = 0.018
 PDN_RAIL_PITCH   = 0.54

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage $build_dir/3_5_gplace.odb
+open_stage $build_dir/3_6_spares.odb
 set_routing_layers -signal [setting FLOOR_SIGNAL_LAYERS] -clock [setting FLOOR_CLOCK_LAYERS]
 read_constraints [file join $project_dir constraints func.sdc]
 

@@ -4,38 +4,6 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set sync_stage [format {\.%s(\[\d+\])?_reg$} [setting SCAN_SYNC_REGISTER]]
 
-# Follow a clock pin back through buffers and clock gates to its port
-proc clock_port {iterm} {
-  while 1 {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$driver findITerm CLK]
-    } elseif {[string match BUF* $master]} {
-      set iterm [$driver findITerm A]
-    } else {
-      return ""
-    }
-  }
-}
-
 # Get the net on a pin or port, and make one if it has none
 proc pin_net {object name} {
   set net [$object getNet]

@@ -172,3 +172,107 @@ proc slack_summary {corners} {
   return [join $lines \n]
 }
 
+# Follow a clock pin back through buffers and clock gates to its input port,
+# and return the port's name, or "" where the trace ends elsewhere
+proc clock_port {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|CKBUF|HB)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
+# The places where no spare cell may stand, as boxes in um: the hard
+# placement blockages (the process-monitor keep-out), each macro with its
+# halo, and each lane's central channel between its bank columns, from the
+# lower banks' halo up to the index, which the lane's read buses use. Every
+# box is widened by SPARE_CLEARANCE.
+proc spare_zones {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set clearance [setting SPARE_CLEARANCE]
+  set halo [setting FLOOR_MACRO_HALO]
+  set zones {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend zones [list keep-out [expr {[$box xMin] / double($micron) - $clearance}] [expr {[$box yMin] / double($micron) - $clearance}] \
+      [expr {[$box xMax] / double($micron) + $clearance}] [expr {[$box yMax] / double($micron) + $clearance}]]
+  }
+  set lanes [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
+      [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]] x0 y0 x1 y1
+    set name [string map {\\ ""} [$inst getName]]
+    lappend zones [list "macro $name" [expr {$x0 - $halo - $clearance}] [expr {$y0 - $halo - $clearance}] \
+      [expr {$x1 + $halo + $clearance}] [expr {$y1 + $halo + $clearance}]]
+    if {![regexp {lanes\[(\d+)\]} $name -> lane]} {
+      continue
+    }
+    if {[regexp {banks\[(\d+)\]} $name -> bank]} {
+      dict lappend lanes $lane [list [expr {$bank % 2}] $x0 $y0 $x1 $y1]
+    } else {
+      dict lappend lanes $lane [list index $x0 $y0 $x1 $y1]
+    }
+  }
+  dict for {lane boxes} $lanes {
+    set left -1e9
+    set right 1e9
+    set bottom 1e9
+    set top -1e9
+    foreach box $boxes {
+      lassign $box kind x0 y0 x1 y1
+      if {$kind eq "index"} {
+        set top [expr {max($top, $y0)}]
+        continue
+      }
+      set bottom [expr {min($bottom, $y0)}]
+      set top [expr {max($top, $y1)}]
+      if {$kind == 0} {
+        set left [expr {max($left, $x1)}]
+      } else {
+        set right [expr {min($right, $x0)}]
+      }
+    }
+    lappend zones [list "lane $lane read-bus channel" [expr {$left - $clearance}] [expr {$bottom - $halo - $clearance}] \
+      [expr {$right + $clearance}] [expr {$top + $clearance}]]
+  }
+  return $zones
+}
+
+# Name the unit that an instance belongs to, or "" for the top level
+proc unit_of {name} {
+  set name [string map {\\ ""} $name]
+  if {[regexp {^(intake|builder|regs|lanes\[\d+\]\.(?:encoder|packer|buffer)|outputs\[\d+\]\.fifo)\.} $name -> unit]} {
+    return $unit
+  }
+  return ""
+}

@@ -323,36 +323,6 @@ expect {$high_wires == 0} "no signal wire above M7"
 # Check the scan chains by tracing them from port to port
 puts "scan chains"
 set sync_stage [format {\.%s(\[\d+\])?_reg$} [setting SCAN_SYNC_REGISTER]]
-proc clock_port {iterm} {
-  while 1 {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$driver findITerm CLK]
-    } elseif {[regexp {^(BUF|CKBUF|HB)} $master]} {
-      set iterm [$driver findITerm A]
-    } else {
-      return ""
-    }
-  }
-}
 # Follow a net through the buffers that repair may have put on it
 proc buffered_nets {net} {
   set nets [list $net]
@@ -419,6 +389,172 @@ if {$first_net eq "NULL" || [scan_load $first_net] eq ""} {
     incr chained $length
   }
   expect {$chained == $scan_flops} "every scan flop on a chain ($chained of $scan_flops)"
+}
+
+# Check the spare cells: complete groups, fixed, tied, clocked, outside
+# every spare zone and out of the scan chains
+puts "spare cells"
+set prefix [setting SPARE_PREFIX]
+set mix [dict create]
+foreach item [setting SPARE_MIX] {
+  lassign [split $item :] cell number
+  dict set mix $cell[setting SPARE_CELL_SUFFIX] $number
+}
+dict set mix [setting SPARE_TIE] [setting SPARE_ROWS]
+set barred [concat [setting REPAIR_DONT_USE] [setting SPARE_BANNED] *_SL]
+set zones [spare_zones $block]
+set groups [dict create]
+set counts [dict create]
+set spare_area 0.0
+set logic_area 0.0
+set loose {}
+set untied {}
+set unclocked {}
+set driven {}
+set in_zone {}
+set barred_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$inst getName]
+  if {![regexp "^${prefix}(\\d+)_" $name -> group]} {
+    set logic_area [expr {$logic_area + $area}]
+    continue
+  }
+  set spare_area [expr {$spare_area + $area}]
+  dict incr groups $group
+  dict set counts $group [$master getName] [expr {[dict exists $counts $group [$master getName]] ? [dict get $counts $group [$master getName]] + 1 : 1}]
+  foreach pattern $barred {
+    if {[string match $pattern [$master getName]]} {
+      lappend barred_cells $name
+    }
+  }
+  if {![$inst isFixed]} {
+    lappend loose $name
+  }
+  set box [box_um [$inst getBBox]]
+  foreach zone $zones {
+    if {[overlaps $box [lrange $zone 1 4]]} {
+      lappend in_zone "$name in [lindex $zone 0]"
+    }
+  }
+  set is_tie [expr {[$master getName] eq [setting SPARE_TIE]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$is_tie} {
+        if {$net eq "NULL" || ![$net isDoNotTouch] || ![$inst isDoNotTouch]} {
+          lappend untied "$name/$pin is not a dont_touch tie"
+        }
+      } elseif {$net ne "NULL"} {
+        lappend driven "$name/$pin"
+      }
+      continue
+    }
+    if {$pin eq "CLK"} {
+      if {[clock_port $iterm] ni {core_clk word_clk hclk}} {
+        lappend unclocked $name
+      }
+      continue
+    }
+    set source ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getInst]
+        }
+      }
+    }
+    if {$source eq "" || [[$source getMaster] getName] ne [setting SPARE_TIE] ||
+        ![string match "${prefix}${group}_*" [$source getName]]} {
+      lappend untied "$name/$pin"
+    }
+  }
+}
+set group_count [dict size $groups]
+expect {$group_count > 0} "$group_count spare groups, [expr {int([tcl::mathop::+ 0 {*}[dict values $groups]])}] cells named $prefix*"
+set incomplete {}
+dict for {group cells} $counts {
+  if {[lsort -stride 2 [dict get $counts $group]] ne [lsort -stride 2 $mix]} {
+    lappend incomplete $group
+  }
+}
+expect {![llength $incomplete]} "every group holds the mix and [setting SPARE_ROWS] tie cells[expr {[llength $incomplete] ? ", not [lrange $incomplete 0 4]" : ""}]"
+set share [expr {$logic_area > 0 ? 100 * $spare_area / $logic_area : 0}]
+expect {$share >= [setting CHECK_SPARE_SHARE_MIN] && $share <= [setting CHECK_SPARE_SHARE_MAX]} \
+  [format "spares %.1f um2, %.2f%% of the logic cells' area, planned %s%% to %s%%" $spare_area $share [setting CHECK_SPARE_SHARE_MIN] [setting CHECK_SPARE_SHARE_MAX]]
+expect {![llength $barred_cells]} "no spare of a barred or SLVT cell[expr {[llength $barred_cells] ? ": [lrange $barred_cells 0 4]" : ""}]"
+expect {![llength $loose]} "every spare fixed[expr {[llength $loose] ? ", not [lrange $loose 0 4]" : ""}]"
+expect {![llength $untied]} "every spare input on its group's tie cell[expr {[llength $untied] ? ", not [lrange $untied 0 4]" : ""}]"
+expect {![llength $driven]} "every spare output open[expr {[llength $driven] ? ", not [lrange $driven 0 4]" : ""}]"
+expect {![llength $unclocked]} "every spare flop clocked from a clock port[expr {[llength $unclocked] ? ", not [lrange $unclocked 0 4]" : ""}]"
+expect {![llength $in_zone]} "no spare in the keep-out, a macro halo or a read-bus channel[expr {[llength $in_zone] ? ": [lrange $in_zone 0 4]" : ""}]"
+
+# Measure how far each unit's registers lie from their nearest spare group.
+# Registers in the macro band, in the read-bus channels or between the bank
+# rows, are reported apart, because no spare fits there and their nearest
+# group stands above or below the band.
+set centres {}
+dict for {group cells} $counts {
+  set tie [$block findInst ${prefix}${group}_tie0]
+  if {$tie ne "NULL"} {
+    lappend centres [lrange [box_um [$tie getBBox]] 0 1]
+  }
+}
+set band {1e9 1e9 -1e9 -1e9}
+foreach zone [lsearch -all -inline -glob -index 0 $zones "macro *"] {
+  lassign $zone name x0 y0 x1 y1
+  set band [list [expr {min([lindex $band 0], $x0)}] [expr {min([lindex $band 1], $y0)}] \
+    [expr {max([lindex $band 2], $x1)}] [expr {max([lindex $band 3], $y1)}]]
+}
+set reach [dict create]
+set band_reach 0
+foreach inst [$block getInsts] {
+  set unit [unit_of [$inst getName]]
+  if {$unit eq "" || [$inst findITerm CLK] eq "NULL" || ![llength $centres]} {
+    continue
+  }
+  set box [box_um [$inst getBBox]]
+  lassign $box x y
+  set nearest 1e9
+  foreach centre $centres {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+  }
+  if {[overlaps $box $band]} {
+    set band_reach [expr {max($band_reach, $nearest)}]
+  } else {
+    dict lappend reach $unit $nearest
+  }
+}
+set farthest ""
+set farthest_distance 0
+dict for {unit distances} $reach {
+  set sorted [lsort -real $distances]
+  set p90 [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+  if {$p90 > $farthest_distance} {
+    set farthest $unit
+    set farthest_distance $p90
+  }
+}
+expect {[dict size $reach] > 0 && $farthest_distance <= [setting CHECK_SPARE_REACH]} \
+  [format "nine in ten registers of every unit outside the macro band within %.1f um of a spare group (%s), limit %s um" $farthest_distance $farthest [setting CHECK_SPARE_REACH]]
+puts [format "  info  registers in the macro band up to %.1f um from a spare group" $band_reach]
+if {$scan_flops > 0} {
+  set spare_scan 0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+      incr spare_scan
+    }
+  }
+  expect {$spare_scan == 0} "no spare flop on a scan chain"
 }
 
 if {$failures} {

@@ -10,7 +10,8 @@ set start_odb [env_or ECO_START build/hmc/6_final.odb]
 set eco_odb [env_or ECO_ODB $build_dir/eco/6_final.odb]
 set limit [env_or ECO_LIMIT_PCT 5]
 set banned_list [env_or ECO_BANNED ""]
-puts "eco_count: $eco_odb against $start_odb, limit $limit% of the logic instances"
+set spare_prefix [setting SPARE_PREFIX]
+puts "eco_count: $eco_odb against $start_odb, limit $limit% of the logic instances, spares ($spare_prefix*) left out"
 if {$banned_list ne "" && ![file isfile $banned_list]} {
   error "eco_count: banned cell list $banned_list not found"
 }
@@ -42,12 +43,22 @@ proc kind_of {master} {
   return physical
 }
 
-# Index an instance's master, place and orientation by name
+# Index an instance's master, place and orientation by name, and a spare's
+# connections too, because a later change may reconnect a spare in metal alone
 proc index_block {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    dict set cells [$inst getName] [list [$master getName] [kind_of $master] [$inst getLocation] [$inst getOrient]]
+    set kind [kind_of $master]
+    set pins {}
+    if {[string match $::spare_prefix* [$inst getName]]} {
+      set kind spare
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+      }
+    }
+    dict set cells [$inst getName] [list [$master getName] $kind [$inst getLocation] [$inst getOrient] $pins]
   }
   return $cells
 }
@@ -58,8 +69,8 @@ set eco_cells [index_block $eco_block]
 puts "eco_count: [dict size $start_cells] instances at the start, [dict size $eco_cells] after the ECO"
 
 # Sort every instance into one change
-set kinds {logic physical}
-set changes {added removed resized moved}
+set kinds {logic spare physical}
+set changes {added removed resized moved reconnected}
 foreach kind $kinds {
   foreach change $changes {
     set count($kind,$change) 0
@@ -74,17 +85,19 @@ proc note {kind change name} {
   }
 }
 dict for {name before} $start_cells {
-  lassign $before master kind location orient
+  lassign $before master kind location orient pins
   incr count($kind,start)
   if {![dict exists $eco_cells $name]} {
     note $kind removed $name
     continue
   }
-  lassign [dict get $eco_cells $name] new_master new_kind new_location new_orient
+  lassign [dict get $eco_cells $name] new_master new_kind new_location new_orient new_pins
   if {$new_master ne $master} {
     note $kind resized $name
   } elseif {$new_location ne $location || $new_orient ne $orient} {
     note $kind moved $name
+  } elseif {$new_pins ne $pins} {
+    note $kind reconnected $name
   }
 }
 dict for {name after} $eco_cells {
@@ -94,10 +107,10 @@ dict for {name after} $eco_cells {
 }
 
 # Report the counts
-puts [format "  %-9s %9s %9s %9s %9s %9s" "" start added removed resized moved]
+puts [format "  %-9s %9s %9s %9s %9s %9s %11s" "" start added removed resized moved reconnected]
 foreach kind $kinds {
-  puts [format "  %-9s %9d %9d %9d %9d %9d" $kind $count($kind,start) \
-    $count($kind,added) $count($kind,removed) $count($kind,resized) $count($kind,moved)]
+  puts [format "  %-9s %9d %9d %9d %9d %9d %11d" $kind $count($kind,start) \
+    $count($kind,added) $count($kind,removed) $count($kind,resized) $count($kind,moved) $count($kind,reconnected)]
 }
 foreach kind $kinds {
   foreach change $changes {
@@ -117,6 +130,21 @@ foreach change $changes {
 }
 set share [expr {100.0 * $total / $frozen}]
 set failed 0
+
+# The ECO must leave every spare as the frozen design has it
+set spare_changes 0
+foreach change $changes {
+  incr spare_changes $count(spare,$change)
+}
+if {$count(spare,start) == 0} {
+  puts "eco_count: FAIL, $start_odb has no spare cells ($spare_prefix*)"
+  set failed 1
+} elseif {$spare_changes > 0} {
+  puts "eco_count: FAIL, $spare_changes of $count(spare,start) spare cells changed"
+  set failed 1
+} else {
+  puts "eco_count: all $count(spare,start) spare cells untouched"
+}
 
 # Count banned cells in the ECO database
 if {$banned_list ne ""} {

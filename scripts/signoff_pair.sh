@@ -8,6 +8,8 @@
 # step runs, and the script fails at the end if any step failed or either
 # verdict is not SIGNOFF PASS.
 # MAKE and SIGNOFF name the commands, so that a test can stand stubs in.
+# With SIGNOFF_RECORD set, both sign-off runs write their figures to
+# runs/signoff.csv instead of comparing them with it.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -18,6 +20,10 @@ build=${BUILD_DIR:-build/hmc}
 logs=$build/logs
 frozen_jobs=${SIGNOFF_FROZEN_JOBS:-8}
 eco_jobs=${SIGNOFF_ECO_JOBS:-7}
+record=()
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=(--record)
+fi
 mkdir -p "$logs"
 
 # The branches below take the finished frozen design as it is, so that two
@@ -55,7 +61,7 @@ done
 
 # Sign off the frozen design beside its own checks
 echo "== signoff run signoff/hmc.toml"
-sign signoff signoff/hmc.toml -j "$frozen_jobs" & frozen=$!
+sign signoff signoff/hmc.toml -j "$frozen_jobs" "${record[@]}" & frozen=$!
 for name in bumps scan-sim xcheck xcheck-netlist views; do
   step "$name" || failed="$failed $name"
 done
@@ -65,7 +71,7 @@ wait "$frozen" || failed="$failed hmc"
 eco=""
 if [ "$eco_built" -eq 1 ]; then
   echo "== signoff run signoff/hmc_eco.toml"
-  sign signoff_eco signoff/hmc_eco.toml -j "$eco_jobs" -D "eco=$build/eco" -D "latekit=$build/latekit" & eco=$!
+  sign signoff_eco signoff/hmc_eco.toml -j "$eco_jobs" "${record[@]}" -D "eco=$build/eco" -D "latekit=$build/latekit" & eco=$!
 else
   failed="$failed hmc_eco"
 fi
