@@ -436,14 +436,33 @@ length and inversion and passed.
      - 57
      - yes
 
-The chains hold 16,808 flops. The reset synchronizer flops are the only
-flops outside them. To shift, hold ``scan_en`` and ``test_mode`` at 1 and run
+The chains hold 16,808 flops. The reset synchronizer flops and the spare
+flops are the only flops outside them. To shift, hold ``scan_en`` and ``test_mode`` at 1 and run
 all three clocks at 100 MHz. Capture uses the functional clocks with
 ``scan_en`` at 0. ``test_mode`` holds every SRAM chip enable low, so that
 shifting writes nothing, and hands the resets to the tester. After test, and
 before functional traffic, reset the core and word domains, because the
 buffers and their accounting no longer agree (the specification's modes
 section). In functional use tie ``scan_en`` and ``test_mode`` to 0.
+
+Spare cells
+-----------
+
+The block carries spare cells for a logic change made in metal only, in
+groups of 23 (the specification's floorplan section, Spare cells, gives the
+mix and the plan). ``build/hmc/reports/spares.txt`` lists each group with the
+unit and clock domain that it serves and its place. Every spare is named
+``spare_NN_`` for group NN and is FIXED. The gates and the two ``TIELOx1``
+cells of a group are dont_touch, as are the tie nets, and every spare input is
+on its row's tie net. Outputs are open. The two ``DFFHQNx1`` of a group are
+clocked from the clock port of their domain and balanced in the clock tree,
+and are not on a scan chain.
+
+To use a spare in a metal-only change, lift its inputs off the tie net, join
+them and its output to the fix's nets in metal, and leave the cell where it
+stands. A register built from a spare flop is not scanned. No spare is a cell
+that the late kit bans, so every spare can be used after the late-kit ECO,
+which leaves them all as the frozen design has them.
 
 Macros
 ------
