@@ -301,7 +301,8 @@ set row_count [llength $rows]
 set number 0
 set report [open $build_dir/reports/spares.txt w]
 puts $report [format "%-6s %-18s %-9s %9s %9s %9s %9s %8s" group unit domain target_x target_y x y distance]
-set groups_placed {}
+set untouchable {}
+set tie_nets {}
 foreach item $plan {
   lassign $item unit domain tx ty
   set best ""
@@ -378,15 +379,36 @@ foreach item $plan {
       $inst setLocation [expr {round($place_x * $micron)}] [expr {round($y0 * $micron)}]
       $inst setPlacementStatus FIRM
       if {[$inst findITerm CLK] eq "NULL"} {
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
       }
       set place_x [expr {$place_x + [um [[$inst getMaster] getWidth]]}]
     }
-    $tie_net setDoNotTouch 1
+    lappend tie_nets $tie_net
   }
   set group_y [lindex [lindex $rows $r] 2]
   puts $report [format "%-6s %-18s %-9s %9.2f %9.2f %9.2f %9.2f %8.2f" $group $unit $domain $tx $ty $x $group_y $best_distance]
   incr number
+}
+
+# Tie the spares to the supplies before they become dont_touch, because
+# global_connect passes over dont_touch cells
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  error "spares: $open_pins supply pins are not connected"
 }
 
 # Sum up

@@ -413,6 +413,7 @@ set unclocked {}
 set driven {}
 set in_zone {}
 set barred_cells {}
+set unsupplied {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -442,6 +443,11 @@ foreach inst [$block getInsts] {
     }
   }
   set is_tie [expr {[$master getName] eq [setting SPARE_TIE]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unsupplied "$name/[[$iterm getMTerm] getName]"
+    }
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -491,6 +497,7 @@ set share [expr {$logic_area > 0 ? 100 * $spare_area / $logic_area : 0}]
 expect {$share >= [setting CHECK_SPARE_SHARE_MIN] && $share <= [setting CHECK_SPARE_SHARE_MAX]} \
   [format "spares %.1f um2, %.2f%% of the logic cells' area, planned %s%% to %s%%" $spare_area $share [setting CHECK_SPARE_SHARE_MIN] [setting CHECK_SPARE_SHARE_MAX]]
 expect {![llength $barred_cells]} "no spare of a barred or SLVT cell[expr {[llength $barred_cells] ? ": [lrange $barred_cells 0 4]" : ""}]"
+expect {![llength $unsupplied]} "every spare on VDD and VSS[expr {[llength $unsupplied] ? ", [llength $unsupplied] pins open: [lrange $unsupplied 0 2]" : ""}]"
 expect {![llength $loose]} "every spare fixed[expr {[llength $loose] ? ", not [lrange $loose 0 4]" : ""}]"
 expect {![llength $untied]} "every spare input on its group's tie cell[expr {[llength $untied] ? ", not [lrange $untied 0 4]" : ""}]"
 expect {![llength $driven]} "every spare output open[expr {[llength $driven] ? ", not [lrange $driven 0 4]" : ""}]"
