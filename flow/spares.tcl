@@ -349,7 +349,7 @@ foreach item $plan {
     lassign $item row x0 y0
     dict lappend taken $y0 [list $x [expr {$x + $span}]]
     set tie_inst [odb::dbInst_create $block $tie ${group}_tie$i]
-    set tie_net [odb::dbNet_create $block ${group}_tie$i]
+    set tie_net [odb::dbNet_create $block ${group}_low$i]
     foreach iterm [$tie_inst getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $tie_net

@@ -458,6 +458,8 @@ foreach inst [$block getInsts] {
       if {$is_tie} {
         if {$net eq "NULL" || ![$net isDoNotTouch] || ![$inst isDoNotTouch]} {
           lappend untied "$name/$pin is not a dont_touch tie"
+        } elseif {[$block findInst [$net getName]] ne "NULL"} {
+          lappend untied "$name/$pin drives a net named like an instance, which Verilog refuses"
         }
       } elseif {$net ne "NULL"} {
         lappend driven "$name/$pin"

@@ -52,12 +52,13 @@ lib = [
   "$latekit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz"]
 rcx = "$latekit/rcx_patterns.rules"
 
-# Changed instances, as a share of the 80,380 logic instances of the frozen
-# database of run 014 (cells with signal pins and macros; fill and taps left
-# out).
+# Changed instances, as a share of the 80,496 logic instances of the frozen
+# database of release 1.1 (run 026): make eco-count's start count, cells with
+# signal pins and macros, with the 1,679 spare cells, fill and taps left out.
+# The ECO must leave every spare as it is, which make eco-count checks.
 # Sign-off has no figure for banned instances, so make eco-count checks
 # them and this share against the frozen database.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 80380"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 80496"
 max = 5.0
