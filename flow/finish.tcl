@@ -14,14 +14,7 @@ check_placement -verbose
 
 # Stop on any supply pin left open
 set block [ord::get_db_block]
-set open_pins 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_pins
-    }
-  }
-}
+set open_pins [open_supply_pins $block]
 if {$open_pins} {
   error "finish: $open_pins supply pins are not connected"
 }

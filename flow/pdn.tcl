@@ -109,14 +109,7 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/reports/power_grid_$net.rpt
 }
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
+set unconnected [open_supply_pins [ord::get_db_block]]
 if {$unconnected} {
   error "pdn: $unconnected supply pins are not connected"
 }

@@ -276,3 +276,16 @@ proc unit_of {name} {
   }
   return ""
 }
+
+# Count the supply pins that no net reaches
+proc open_supply_pins {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}

@@ -399,14 +399,7 @@ foreach inst $untouchable {
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
-set open_pins 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_pins
-    }
-  }
-}
+set open_pins [open_supply_pins $block]
 if {$open_pins} {
   error "spares: $open_pins supply pins are not connected"
 }

@@ -42,20 +42,92 @@ proc rect {values} {
   return [join [lmap value $values {format %.4f $value}]]
 }
 
-# Read the flat clock-to-output of the block at one corner
-proc read_flat {corner} {
-  set flat [dict create]
-  foreach line [read_lines $::records/outputs_$corner.txt] {
-    if {[llength $line] != 4} {
-      error "views: unreadable line '$line' in outputs_$corner.txt"
+# Read a record of figures by port, where the last two fields of a line
+# are numbers in ps or none
+proc read_records {name count} {
+  set records [dict create]
+  foreach line [read_lines $::records/$name] {
+    if {[llength $line] != $count} {
+      error "views: unreadable line '$line' in $name"
     }
-    lassign $line port clock late early
-    dict set flat $port [list $clock $late $early]
+    foreach value [lrange $line end-1 end] {
+      if {$value ne "none" && ![string is double -strict $value]} {
+        error "views: unreadable line '$line' in $name"
+      }
+    }
+    dict set records [lindex $line 0] [lrange $line 1 end]
   }
-  if {![dict size $flat]} {
-    error "views: no clocked output in outputs_$corner.txt"
+  if {![dict size $records]} {
+    error "views: no port in $name"
   }
-  return $flat
+  return $records
+}
+
+# Find the worst path of one side at a port, as its start clock and its
+# figure in ps: the arrival at an output (latest or earliest) or the
+# slack from an input. Each path's figures are taken before the next
+# search, which frees it.
+proc worst_path {figure port side} {
+  if {$figure eq "arrival"} {
+    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+  }
+  set worst {}
+  foreach path $paths {
+    if {$figure eq "arrival"} {
+      set value [expr {[$path data_arrival_time] * 1e12}]
+    } else {
+      set value [expr {[$path slack] * 1e12}]
+    }
+    set rank [expr {$figure eq "arrival" && $side eq "max" ? $value : -$value}]
+    if {![llength $worst] || $rank > [lindex $worst 2]} {
+      set worst [list [get_name [get_property $path startpoint_clock]] $value $rank]
+    }
+  }
+  return [lrange $worst 0 1]
+}
+
+proc figure {value} {
+  if {$value eq ""} {
+    return none
+  }
+  return [format %.2f $value]
+}
+
+# Judge one figure of a model against the block's, where the model must lie
+# above or below it by no more than the bound, and keep the least and the
+# most margin of each figure
+proc judge {corner side port block model safe} {
+  global bound failures margins
+  if {$block eq "none" && $model eq "none"} {
+    return
+  }
+  if {$model eq "none"} {
+    lappend failures "$port at $corner: no $side on the model, $block ps in the block"
+    return
+  }
+  if {$block eq "none"} {
+    lappend failures "$port at $corner: $side $model ps on the model, none in the block"
+    return
+  }
+  set margin [expr {$safe eq "above" ? $model - $block : $block - $model}]
+  set figures [format "%s at %s: %s %.2f ps on the model, %.2f ps in the block" $port $corner $side $model $block]
+  if {$margin < 0} {
+    lappend failures [format "%s, optimistic by %.2f ps" $figures [expr {-$margin}]]
+  } elseif {$margin > $bound} {
+    lappend failures [format "%s, pessimistic by %.2f ps, more than %s ps" $figures $margin $bound]
+  }
+  if {![dict exists $margins $corner $side]} {
+    dict set margins $corner $side [dict create least [list $margin $port] most [list $margin $port] count 0]
+  }
+  if {$margin < [lindex [dict get $margins $corner $side least] 0]} {
+    dict set margins $corner $side least [list $margin $port]
+  }
+  if {$margin > [lindex [dict get $margins $corner $side most] 0]} {
+    dict set margins $corner $side most [list $margin $port]
+  }
+  dict set margins $corner $side count [expr {[dict get $margins $corner $side count] + 1}]
 }
 
 switch -glob -- $step {
@@ -191,27 +263,49 @@ switch -glob -- $step {
     read_constraints $model_sdc
     puts "views: func constraints read without $dropped set_driving_cell line"
 
-    write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+    write_timing_model -library_name ${top}_$corner -cell_name $top $records/raw_$corner.lib
 
-    # Record the flat clock-to-output of every output, late and early, for
-    # the check. Each path's figures are taken before the next search,
-    # which frees it.
+    # Record the flat clock-to-output of every output, late and early
     set channel [open $records/outputs_$corner.txt w]
     foreach port [all_outputs] {
-      set late [find_timing_paths -to $port -path_delay max -group_path_count 1]
+      set late [worst_path arrival $port max]
       if {![llength $late]} {
         continue
       }
-      set clock [get_name [get_property $late startpoint_clock]]
-      set late_arrival [expr {[$late data_arrival_time] * 1e12}]
-      set early [find_timing_paths -to $port -path_delay min -group_path_count 1]
+      set early [worst_path arrival $port min]
       if {![llength $early]} {
         error "views: [get_full_name $port] has a late path and no early one"
       }
-      puts $channel [format "%s %s %.2f %.2f" [get_full_name $port] $clock $late_arrival [expr {[$early data_arrival_time] * 1e12}]]
+      puts $channel [format "%s %s %.2f %.2f" [get_full_name $port] [lindex $late 0] [lindex $late 1] [lindex $early 1]]
     }
     close $channel
-    puts "views: timing model ${top}_$corner.lib written"
+
+    # Find the clock of each constrained input's worst path
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      set worst [worst_path slack $port max]
+      if {![llength $worst]} {
+        set worst [worst_path slack $port min]
+      }
+      if {[llength $worst]} {
+        lappend inputs $port [lindex $worst 0]
+      }
+    }
+
+    # Record the flat setup and hold slack of every constrained input with
+    # its input delay at 0 on that clock. The delays of func.sdc hang on a
+    # reference pin, and sdc.tcl replaces such a delay only on its own clock
+    # and stops the step on any other.
+    foreach {port clock} $inputs {
+      set_input_delay 0 -clock $clock $port
+    }
+    set channel [open $records/inputs_$corner.txt w]
+    foreach {port clock} $inputs {
+      puts $channel [format "%s %s %s %s" [get_full_name $port] $clock \
+        [figure [lindex [worst_path slack $port max] 1]] [figure [lindex [worst_path slack $port min] 1]]]
+    }
+    close $channel
+    puts "views: raw timing model of $corner written, [expr {[llength $inputs] / 2}] constrained inputs measured"
   }
 
   sdc:* {
@@ -380,92 +474,101 @@ switch -glob -- $step {
     }
     puts "views: abstract obstructs M5 to M9 over the outline and leaves the keep-out free on [join $open_layers {, }]"
 
-    # Every clocked output must be slower at SS than at TT, and at TT than
-    # at FF. write_timing_model rebuilds each output's table from one arc of
-    # its driver, so a model lies a few percent under to a fifth over the
-    # block's own late arrival. The bounds of -5% and +30% catch a lost
-    # clock insertion or a model of another corner, not that spread.
+    # Compare every model with the block at its corner, where it must lie
+    # on the safe side of each figure and within the bound. Every figure is
+    # moved to 1 ps on the safe side, so 5 ps leaves room for table
+    # interpolation only and stops a model that was not rebuilt.
     set corners {SS TT FF}
-    set flat [dict create]
-    set model [dict create]
-    foreach corner $corners {
-      dict set flat $corner [read_flat $corner]
-      foreach line [read_lines $records/model_outputs_$corner.txt] {
-        if {[llength $line] != 2} {
-          error "views: unreadable line '$line' in model_outputs_$corner.txt"
-        }
-        dict set model $corner {*}$line
-      }
-    }
+    set bound 5
     set failures {}
-    set spread [dict create]
-    set excess [dict create]
-    dict for {port times} [dict get $flat SS] {
-      foreach corner $corners {
-        if {![dict exists $model $corner $port]} {
-          lappend failures "$port has no clock-to-output arc at $corner"
+    set margins [dict create]
+    foreach corner $corners {
+      set outputs [read_records outputs_$corner.txt 4]
+      set model_outputs [read_records model_outputs_$corner.txt 3]
+      dict for {port figures} $outputs {
+        if {![dict exists $model_outputs $port]} {
+          lappend failures "$port is not timed on the models at $corner"
           continue
         }
-        lassign [dict get $flat $corner $port] clock late early
-        set arrival [dict get $model $corner $port]
-        if {$arrival < 0.95 * $late || $arrival > 1.30 * $late} {
-          lappend failures [format "%s at %s: %.1f ps from the model, %.1f ps late in the block" $port $corner $arrival $late]
-        }
-        set ratio [expr {100.0 * ($arrival / $late - 1)}]
-        if {![dict exists $spread $corner low] || $ratio < [lindex [dict get $spread $corner low] 0]} {
-          dict set spread $corner low [list $ratio $port]
-        }
-        if {![dict exists $spread $corner high] || $ratio > [lindex [dict get $spread $corner high] 0]} {
-          dict set spread $corner high [list $ratio $port]
-        }
-        set difference [expr {$arrival - $early}]
-        if {![dict exists $excess $corner] || $difference > [lindex [dict get $excess $corner] 0]} {
-          dict set excess $corner [list $difference $port]
-        }
+        lassign $figures clock late early
+        lassign [dict get $model_outputs $port] model_late model_early
+        judge $corner "late clock-to-output" $port $late $model_late above
+        judge $corner "early clock-to-output" $port $early $model_early below
       }
-      if {[llength $failures]} {
-        continue
+      set inputs [read_records inputs_$corner.txt 4]
+      set model_inputs [read_records model_inputs_$corner.txt 3]
+      dict for {port figures} $inputs {
+        if {![dict exists $model_inputs $port]} {
+          lappend failures "$port is not timed on the models at $corner"
+          continue
+        }
+        lassign $figures clock setup hold
+        lassign [dict get $model_inputs $port] model_setup model_hold
+        judge $corner "setup slack" $port $setup $model_setup below
+        judge $corner "hold slack" $port $hold $model_hold below
       }
-      lassign [lmap corner $corners {dict get $model $corner $port}] slow typical fast
-      if {!($slow > $typical && $typical > $fast)} {
-        lappend failures [format "%s: clock-to-output %.1f, %.1f and %.1f ps at SS, TT and FF" $port $slow $typical $fast]
-      }
-    }
-    foreach corner $corners {
-      if {[dict size [dict get $model $corner]] != [dict size [dict get $flat $corner]]} {
-        lappend failures "[dict size [dict get $model $corner]] outputs timed on the model at $corner, [dict size [dict get $flat $corner]] in the block"
-      }
-    }
-    if {[llength $failures]} {
-      error "views: timing models fail:\n[join [lrange $failures 0 19] \n]"
     }
 
-    # Report the slowest output of each clock, and how far each model lies
-    # from the block's late and early arrivals
-    foreach clock [lsort -unique [lmap {port times} [dict get $flat SS] {lindex $times 0}]] {
+    # Every clocked output must be slower at SS than at TT, and at TT than
+    # at FF, on the late models
+    set late [dict create]
+    foreach corner $corners {
+      dict for {port figures} [read_records model_outputs_$corner.txt 3] {
+        dict set late $port $corner [lindex $figures 0]
+      }
+    }
+    set outputs [read_records outputs_SS.txt 4]
+    set compared [dict create]
+    dict for {port figures} $outputs {
+      set times [lmap corner $corners {expr {[dict exists $late $port $corner] ? [dict get $late $port $corner] : "none"}}]
+      if {"none" in $times} {
+        continue
+      }
+      lassign $times slow typical fast
+      if {!($slow > $typical && $typical > $fast)} {
+        lappend failures "$port: late clock-to-output $slow, $typical and $fast ps at SS, TT and FF"
+      }
+      dict set compared $port [lindex $figures 0]
+    }
+
+    # Report the slowest output of each clock, and the least and the most
+    # margin of each figure at each corner
+    foreach clock [lsort -unique [dict values $compared]] {
       set slowest ""
-      dict for {port times} [dict get $flat SS] {
-        if {[lindex $times 0] eq $clock && ($slowest eq "" || [dict get $model SS $port] > [dict get $model SS $slowest])} {
+      dict for {port port_clock} $compared {
+        if {$port_clock eq $clock && ($slowest eq "" || [dict get $late $port SS] > [dict get $late $slowest SS])} {
           set slowest $port
         }
       }
-      puts [format "views: %s clock-to-output at 10 fF from the models, SS %.1f ps, TT %.1f ps, FF %.1f ps (%s)" $slowest \
-        {*}[lmap corner $corners {dict get $model $corner $slowest}] $clock]
+      puts [format "views: %s late clock-to-output at 10 fF from the models, SS %s ps, TT %s ps, FF %s ps (%s)" $slowest \
+        {*}[lmap corner $corners {dict get $late $slowest $corner}] $clock]
     }
     foreach corner $corners {
-      lassign [dict get $spread $corner low] low low_port
-      lassign [dict get $spread $corner high] high high_port
-      lassign [dict get $excess $corner] early early_port
-      puts [format "views: %s model from %+.1f%% (%s) to %+.1f%% (%s) of the block's late arrival, up to %.1f ps above its early one (%s)" \
-        $corner $low $low_port $high $high_port $early $early_port]
+      foreach side {"late clock-to-output" "early clock-to-output" "setup slack" "hold slack"} {
+        if {![dict exists $margins $corner $side]} {
+          lappend failures "no $side compared at $corner"
+          continue
+        }
+        lassign [dict get $margins $corner $side least] least least_port
+        lassign [dict get $margins $corner $side most] most most_port
+        puts [format "views: %s %s, model %+.2f ps (%s) to %+.2f ps (%s) on the safe side of the block, %d ports" \
+          $corner $side $least $least_port $most $most_port [dict get $margins $corner $side count]]
+      }
     }
-    puts "views: [dict size [dict get $flat SS]] clocked outputs, SS > TT > FF on every one"
+    if {[llength $failures] > 40} {
+      set failures [concat [lrange $failures 0 39] [list "and [expr {[llength $failures] - 40}] more"]]
+    }
+    if {[llength $failures]} {
+      error "views: timing models fail:\n[join $failures \n]"
+    }
+    puts "views: [dict size $outputs] clocked outputs and [dict size [read_records inputs_SS.txt 4]] constrained inputs, every model on the safe side within $bound ps"
     puts "views: check passed"
   }
 
+  raw:* -
   timing:* {
-    set corner [string range $step 7 end]
-    progress "timing model at $corner in sta"
+    lassign [split $step :] kind corner
+    progress [expr {$kind eq "raw" ? "raw model at $corner in sta" : "late and early models at $corner in sta"}]
 
     # Wrap the block in a netlist of its own, bus by bus
     set widths [dict create]
@@ -494,11 +597,22 @@ switch -glob -- $step {
     puts $channel "endmodule"
     close $channel
 
-    # Load the model alone and time every clocked output with propagated
-    # clocks, so that the model's clock tree arcs count
-    read_liberty $out/${top}_$corner.lib
-    if {[get_lib_cells -quiet ${top}_$corner/$top] eq ""} {
-      error "views: ${top}_$corner.lib has no cell $top"
+    # Load the raw model alone, for both sides, or the late and early
+    # models as an integrator would, as the max and the min library
+    if {$kind eq "raw"} {
+      read_liberty $records/raw_$corner.lib
+      set libraries [list ${top}_$corner]
+      set prefix raw
+    } else {
+      read_liberty -max $out/${top}_${corner}_late.lib
+      read_liberty -min $out/${top}_${corner}_early.lib
+      set libraries [list ${top}_${corner}_late ${top}_${corner}_early]
+      set prefix model
+    }
+    foreach library $libraries {
+      if {[get_lib_cells -quiet $library/$top] eq ""} {
+        error "views: library $library has no cell $top"
+      }
     }
     read_verilog $wrapper
     link_design ${top}_check
@@ -511,21 +625,62 @@ switch -glob -- $step {
     foreach {whole clock period} $clocks {
       create_clock -name $clock -period [expr {$period * 1000}] [get_ports $clock]
     }
+
+    # Take the clock uncertainties and the exceptions of the func
+    # constraints, so that the models meet the same checks as the block
+    set text [read [set channel [open [file join $project_dir constraints func.sdc]]]]
+    close $channel
+    set kept [lsearch -all -inline -regexp [split [string map {"\\\n" " "} $text] "\n"] \
+      {^\s*(set_clock_uncertainty|set_max_delay|set_false_path)\M}]
+    if {![llength $kept]} {
+      error "views: constraints/func.sdc has no clock uncertainty or exception"
+    }
+    set exceptions $records/wrapper_$corner.sdc
+    set channel [open $exceptions w]
+    puts $channel [join $kept "\n"]
+    close $channel
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $exceptions} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} {
+      error "views: reading $exceptions: $message"
+    }
+    if {[regexp -line {^.*not found.*$} $log missing]} {
+      error "views: $exceptions names objects that the wrapper lacks: $missing"
+    }
+
+    # Time every clocked output at 10 fF and every constrained input with
+    # its delay at 0, with propagated clocks, so that the models' clock tree
+    # arcs count
     set_propagated_clock [all_clocks]
     set_load 10 [all_outputs]
-    set flat [read_flat $corner]
-    dict for {port times} $flat {
-      set_output_delay 0 -clock [lindex $times 0] [get_ports $port]
-    }
-    set channel [open $records/model_outputs_$corner.txt w]
-    dict for {port times} $flat {
-      set path [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1]
-      if {[llength $path]} {
-        puts $channel [format "%s %.2f" $port [expr {[$path data_arrival_time] * 1e12}]]
+    set outputs [read_records outputs_$corner.txt 4]
+    set inputs [read_records inputs_$corner.txt 4]
+    foreach port [concat [dict keys $outputs] [dict keys $inputs]] {
+      if {[get_ports -quiet $port] eq ""} {
+        error "views: the wrapper has no port $port"
       }
     }
+    dict for {port figures} $outputs {
+      set_output_delay 0 -clock [lindex $figures 0] [get_ports $port]
+    }
+    dict for {port figures} $inputs {
+      set_input_delay 0 -clock [lindex $figures 0] [get_ports $port]
+    }
+    set channel [open $records/${prefix}_outputs_$corner.txt w]
+    dict for {port figures} $outputs {
+      puts $channel [format "%s %s %s" $port [figure [lindex [worst_path arrival [get_ports $port] max] 1]] \
+        [figure [lindex [worst_path arrival [get_ports $port] min] 1]]]
+    }
     close $channel
-    puts "views: [dict size $flat] outputs timed on ${top}_$corner.lib"
+    set channel [open $records/${prefix}_inputs_$corner.txt w]
+    dict for {port figures} $inputs {
+      puts $channel [format "%s %s %s" $port [figure [lindex [worst_path slack [get_ports $port] max] 1]] \
+        [figure [lindex [worst_path slack [get_ports $port] min] 1]]]
+    }
+    close $channel
+    puts "views: [dict size $outputs] outputs and [dict size $inputs] inputs timed on [join [lmap library $libraries {format %s.lib $library}] { and }]"
   }
 
   default {
