@@ -258,6 +258,18 @@ eco-count: $(BUILD_DIR)/eco/6_final.odb $(LATE_KIT)/banned_cells.txt
 	ECO_START=$(BUILD_DIR)/6_final.odb ECO_ODB=$< ECO_BANNED=$(LATE_KIT)/banned_cells.txt $(OPENROAD) scripts/eco_count.tcl 2>&1 \
 	  | grep -v -E "^(\[INFO|OpenROAD|Features|This program|Components)" | tee $(BUILD_DIR)/reports/eco_count.txt
 
+# Report the limiting paths of the final database and of the ECO, one
+# session for each mode and corner. PATHS_SPEF_DIR names a sign-off run's
+# parasitics folder, whose SPEFs are then timed in place of the design's own.
+# The script checks its inputs itself, so that make never rebuilds them.
+PATHS_SPEF_DIR ?=
+.PHONY: paths eco-paths
+paths:
+	PATHS_DESIGN=$(BUILD_DIR) PATHS_OUT=$(BUILD_DIR) scripts/limiting_paths.sh
+
+eco-paths:
+	PATHS_DESIGN=$(BUILD_DIR)/eco PATHS_PLATFORM=$(LATE_KIT) PATHS_OUT=$(BUILD_DIR)/eco PATHS_SPEF_DIR= scripts/limiting_paths.sh
+
 # Write and check the hand-off views of a finished design folder. The
 # script checks its inputs itself, so that the ECO's folder can be named too.
 VIEWS_DESIGN ?= $(BUILD_DIR)
