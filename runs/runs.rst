@@ -243,3 +243,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers; databases equal to runs 022 to 024 byte for byte
      - 80,312 cells; ECO 7 changed
+   * - 026
+     - 0e63975 to c9bdb8e, project folder
+     - spare cells added; finished after a patch for two faults of the spare stage; frozen design SIGNOFF PASS
+     - +15.8 (SS, extracted)
+     - 0.0
+     - +3.3 FF
+     - 0
+     - 0 router markers
+     - 82,007 cells with 1,679 spares
