@@ -498,9 +498,13 @@ database, GDS, netlist and SPEF, and stops if any is missing.
    * - ``hmc.lef``
      - abstract: outline, pins, obstructions
      - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out opened below M5
-   * - ``hmc_SS.lib``, ``hmc_TT.lib``, ``hmc_FF.lib``
-     - timing models in mode ``func``, one corner each
-     - ``write_timing_model``, one OpenROAD session a corner
+   * - ``hmc_SS_late.lib``, ``hmc_TT_late.lib``, ``hmc_FF_late.lib``
+     - timing models in mode ``func`` for setup (max) analysis, one corner each
+     - ``write_timing_model``, one OpenROAD session a corner, moved to the
+       safe side by ``scripts/model_bounds.py``
+   * - ``hmc_SS_early.lib``, ``hmc_TT_early.lib``, ``hmc_FF_early.lib``
+     - timing models in mode ``func`` for hold (min) analysis, one corner each
+     - as the late models
    * - ``hmc.v``
      - netlist without supply pins
      - copy of the final netlist
@@ -517,63 +521,89 @@ database, GDS, netlist and SPEF, and stops if any is missing.
 The folder also holds ``logs``, a log for each session, and ``check``, the
 records that the check below compares.
 
-Each model is written in an OpenROAD session that has only its own corner
-loaded, because with several corners the fast view takes the slow
+Each raw model is written in an OpenROAD session that has only its own
+corner loaded, because with several corners the fast view takes the slow
 clock-to-output. The constraints behind the models are those of mode
 ``func`` without ``set_driving_cell``, because ``write_timing_model`` would
 otherwise count the clock port's driver into every arc. ``scan_en`` and
 ``test_mode`` are held at 0 there, so the models have no arcs on them and do
-not describe mode ``shift``. Time that mode against the budgets above.
+not describe mode ``shift``. ``VDD`` and ``VSS`` appear in the models as
+inputs without arcs.
 
-The models keep one clock-to-output table for each output, built from the
-late path at the model's corner and one arc of the output's driver. Against
-the block's own timing at 10 fF, a model lies between 3.2% under (the scan
-outputs) and 20.8% over (``hrdata``) the late arrival at its corner. At FF it
-lies up to 73.5 ps above the block's earliest output change (``ol_valid[3]``),
-so it is optimistic for hold at your side. Leave that margin, or time the
-block flat with its netlist and SPEF for hold. ``VDD`` and ``VSS`` appear in
-the models as inputs without arcs.
+OpenSTA's ``write_timing_model`` builds each output's clock-to-output table
+from the late arrival alone, writes each input's setup and hold check as
+the largest margin, and leaves out the timing derates. One library a corner
+therefore cannot bound the block on both sides. Each corner has two, and you
+must load them as a pair, the late one for max analysis and the early one
+for min analysis. In OpenSTA that is::
+
+   read_liberty -max hmc_SS_late.lib
+   read_liberty -min hmc_SS_early.lib
+
+The late library alone is optimistic for hold, by up to 145.1 ps at SS and
+71.7 ps at FF on the early clock-to-output. Both libraries carry
+the same setup and hold checks at the inputs.
+
+``make views`` times the block flat on its final database and SPEF at each
+corner: the late and early clock-to-output of every clocked output at
+10 fF, and the setup and hold slack of every constrained input with an
+input delay of 0 on its own clock. It times the raw model the same way in
+OpenSTA, around a netlist of its own, with propagated clocks and the
+block's clock uncertainties and exceptions, and moves each output's
+clock-to-output table and each input's check table by a constant, so that
+every figure lies 1 ps on the safe side of the block. The models need no
+derate at your side, because the block's figures include its 5% OCV.
 
 .. list-table::
    :header-rows: 1
 
-   * - Output (clock)
-     - Model SS
-     - Model TT
-     - Model FF
-     - Block late, SS
-     - Block early, FF
-   * - ``mx_ready`` (``core_clk``)
-     - 724.1 ps
-     - 508.4 ps
-     - 387.4 ps
-     - 654.9 ps
-     - 318.9 ps
-   * - ``ol_data[43]`` (``word_clk``), the slowest lane bit
-     - 712.0 ps
-     - 486.9 ps
-     - 361.8 ps
-     - 640.1 ps
-     - 291.9 ps
-   * - ``hreadyout`` (``hclk``)
-     - 520.5 ps
-     - 361.6 ps
-     - 273.2 ps
-     - 445.2 ps
-     - 206.9 ps
+   * - Figure
+     - Raw model against the block, SS
+     - TT
+     - FF
+     - Delivered models
+   * - Late clock-to-output
+     - 22.1 ps under to 80.5 ps over
+     - 17.0 under to 48.2 over
+     - 13.9 under to 30.2 over
+     - 0.99 to 1.01 ps over, every output
+   * - Early clock-to-output
+     - 44.5 to 145.1 ps over
+     - 31.1 to 97.0 over
+     - 23.9 to 71.7 over
+     - 1.00 to 1.01 ps under
+   * - Input setup slack
+     - 13.9 to 186.7 ps over
+     - 10.3 to 146.4 over
+     - 8.3 to 120.4 over
+     - 0.99 to 1.01 ps under, every input
+   * - Input hold slack
+     - 11.5 to 33.7 ps over
+     - 8.9 to 24.9 over
+     - 7.0 to 19.9 over
+     - 1.00 ps under
 
-These are clock-to-output figures at 10 fF with the clock insertion
-included, from the views of run 022. The models' figures come from OpenSTA
-with each model alone, the block's from its final database and SPEF.
+A late clock-to-output under the block's, an early one over the block's and
+a slack over the block's are on the unsafe side. The raw models were unsafe
+on every input and every early clock-to-output. These are
+from the views of run 027, over 310 clocked outputs and 383 constrained
+inputs (381 with a hold check, since ``core_rst_n`` and ``word_rst_n`` have
+none).
+
+The models describe mode ``func`` only. For mode ``shift``, time the block
+flat with its netlist and SPEF, or against the scan port budgets of
+Constraints at the ports, with all three clocks at 100 MHz and ``scan_en``
+and ``test_mode`` at 1.
 
 Before it ends, ``make views`` checks its own results and fails on any
 difference. The abstract's outline, pin names, directions, uses and shapes
 must equal the database's, and its obstructions must cover M5 to M9 and leave
-the keep-out free below. Each model is loaded alone in OpenSTA around a
-netlist of its own, and every clocked output must get a clock-to-output that
-falls from SS to TT to FF and lies within 5% under and 30% over the block's
-own late arrival at that corner. Those bounds catch a model that lost its
-clock insertion or came from another corner, not the spread above.
+the keep-out free below. Every clocked output and every constrained input
+must be in the models at every corner, each figure must lie on the safe
+side of the block's by any amount and by no more than 5 ps, and every late
+clock-to-output must fall from SS to TT to FF. ``scripts/views.sh --damage``
+on finished views makes one output of the FF late model 5 ps optimistic,
+and the check must fail on it.
 
 What rests on the typical SRAM models
 -------------------------------------
@@ -598,56 +628,23 @@ Late-kit ECO
 
 The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 ``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
-M4 and 5% on M5 to M7. The frozen design of run 022 holds none of the
-banned cells. The ECO (``make latekit eco eco-count``, run 023, repeated
-byte for byte in runs 024 and 025) ran on the
-frozen final database of run 022 with the late kit's extraction. Its design
-step buffered one net over the slew limit, and its timing step repaired
-setup at SS by sizing and threshold-voltage swaps only and added one hold
-buffer:
+M4 and 5% on M5 to M7. The frozen design holds none of the banned cells, and
+no spare cell is one of them. In release 1.1 (run 027) the ECO (``make
+latekit eco eco-count``) ran on the frozen final database with the late
+kit's extraction. Its design step repaired two nets over the slew limit with
+two buffers (``wire17834``, ``wire17835``) and one resized cell, and its
+timing step added one hold buffer (``hold17837``) and resized one cell for
+setup at SS. ``_056367_`` and ``input6039`` are the two resized cells. That is
+5 of the frozen design's 80,496 logic instances (cells with signal pins and
+macros, spares left out, ``make eco-count``), 0.0062% against the
+specification's 5%. No instance was removed or moved, no banned cell is left,
+and all 1,679 spares are as the frozen design has them. Refill took out and
+put back fill cells around the changed cells.
 
-.. list-table::
-   :header-rows: 1
+In release 1.0 (run 025) the ECO added two buffers and resized five cells,
+7 of 80,332 logic instances.
 
-   * - Instance
-     - Change
-     - Cell after the ECO
-     - Why
-   * - ``wire17706``
-     - added
-     - ``HB1xp67_ASAP7_75t_R``
-     - one net over the slew limit with the raised capacitance
-   * - ``hold17707``
-     - added
-     - ``HB4xp67_ASAP7_75t_R``
-     - hold at FF on the data input of ``regs.request_index[1]_reg``
-   * - ``_095231_``
-     - resized from ``AND3x1_ASAP7_75t_L``
-     - ``AND3x2_ASAP7_75t_L``
-     - setup at SS
-   * - ``place4021``
-     - threshold voltage only, from ``BUFx2_ASAP7_75t_R``
-     - ``BUFx2_ASAP7_75t_L``
-     - setup at SS
-   * - ``place4136``
-     - threshold voltage only, from ``BUFx2_ASAP7_75t_R``
-     - ``BUFx2_ASAP7_75t_L``
-     - setup at SS
-   * - ``place4910``
-     - threshold voltage only, from ``BUFx2_ASAP7_75t_R``
-     - ``BUFx2_ASAP7_75t_L``
-     - setup at SS
-   * - ``wire17678``
-     - threshold voltage only, from ``BUFx8_ASAP7_75t_R``
-     - ``BUFx8_ASAP7_75t_L``
-     - setup at SS
-
-That is 7 of the frozen design's 80,332 logic instances (cells with signal
-pins and macros, ``make eco-count``), 0.01% against the specification's 5%. No
-instance was removed or moved, and no banned cell is left. Refill took out
-and put back fill cells around the changed cells.
-
-The ECO routed again the nets on the changed cells' pins, and with each
+In release 1.0 the ECO routed again the nets on the changed cells' pins, and with each
 such net of at most eight pins the other nets of its cells: 8 neighbouring
 nets in the design step and 86 in the timing step. A clock net, a net of
 more than eight pins or a net on a macro pin is not taken along. OpenROAD's
