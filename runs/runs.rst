@@ -252,3 +252,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers
      - 82,007 cells with 1,679 spares
+   * - 027
+     - c9bdb8e, clean clone; release 1.1
+     - ``make signoff SIGNOFF_RECORD=1``: frozen design and ECO both SIGNOFF PASS, every own step passed, in 3 h 47 min
+     - +15.8 (SS, extracted); ECO +14.8 (SS, late kit)
+     - 0.0
+     - +3.3 FF; ECO +3.9 FF
+     - 0
+     - 0 router markers
+     - 82,155 cells with 1,679 spares; ECO 5 changed
