@@ -196,7 +196,7 @@ with 276.6 ps to spare, and the hold path is the same scan path as in
 ``func``, from one bank data register to the next one's scan input.
 
 The ECO, timed by ``make eco-paths`` with the late kit and the ECO's own
-extraction (worst figures setup 14.85 ps, hold 3.86 ps, setup 261.80 ps, hold 3.86 ps):
+extraction (worst in ``func``: setup +14.85 ps at SS, hold +3.86 ps at FF; in ``shift`` setup +261.80 ps, incomplete as above):
 
 .. code-block:: text
 

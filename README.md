@@ -26,8 +26,9 @@ no banned cell, and every spare left as it was.
 
 ## Release 1.1
 
-Release 1.1 is commit c9bdb8e, which run 027 built and signed off. What
-changed from 1.0:
+Release 1.1 is commit c9bdb8e, which run 027 built and signed off. The
+commits after it add `make paths` and `make eco-paths`, the run records, the
+recorded figures and the documents. What changed from 1.0:
 
 - spare cells in the base layers for a later metal-only change: 73 groups
   of 23 cells (1,679 cells, 193.7 um2, 1.8% of the logic area at
@@ -72,7 +73,8 @@ Pending, each with its figure and cause:
   count (`make eco-count`), the spares (`make check`) and the timing models
   (`make views`, `make eco-views`), all met in run 027
 - CI's time against the 20 minutes aimed at: 13.4 to 15.7 minutes on this
-  machine, about 25 on run 020's slower machine; the function checks inside
+  machine alone, 20.7 for commit a1d5593 while run 027 shared the machine
+  (passed), about 25 on run 020's slower machine; the function checks inside
   the sign-off command (`mutants` about 16 minutes here) set it, and none
   may be left out
 - detailed routing's run time against about half of run 007's 163 minutes:
