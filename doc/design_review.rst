@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time by reading
-the requirements and the plan and working concrete cases through them. The
+The plan was reviewed twice before the RTL was written, and its revision A1
+once more before that change was made, each time by reading the requirements
+and the plan and working concrete cases through them. The
 tables below keep each fault that was shown with a failing case, how it was
 fixed, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
@@ -132,3 +133,41 @@ Second review
      - serious
      - The written bits are forwarded from ``hwdata``.
      - ``test=registers``
+
+Revision A1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A1's frozen comparison starts from the late-kit ECO database that the same make rebuilds. If a shared flow script is edited for A1, or a rebuild places one cell in another orientation, A1's wires land on pins that release 1.1's base layers do not have, and the ``base_layers`` check still passes against the rebuilt start.
+     - serious
+     - A digest of release 1.1's late-kit ECO layout is committed (every cell's name, master, place, orientation and status, fill included, and every shape on the held layers). The A1 stage stops on any difference, and no script that A0's stages read is edited for A1.
+     - the A1 stage's digest comparison in the release run; the same comparison failing on a copy with one cell moved (run record of the A1 stage)
+   * - 22
+     - With one bench for both revisions, ``hmc`` and ``hmc_eco`` would run the bench, the gate-level simulation and the mutants on a file that release 1.1 was never signed off with, and their recorded figures could move.
+     - serious
+     - The bench change goes into A1's patch with the RTL change. ``tb/`` stays as release 1.1 has it.
+     - ``record`` of ``hmc`` and ``hmc_eco`` in the release run; ``make a1-bench-on-a0``, A1's bench failing on A0's RTL on its A1 cases alone
+   * - 23
+     - A0's integration notes let the chip leave ``haddr[1:0]`` tied, since A0 reads neither bit and its models have no arcs on them. A chip that ties them low sees every narrow write as offset 0, so A1 writes ``enable`` as A0 did.
+     - serious
+     - A1's views carry arcs on both pins, and A1's integration notes state that they must carry the master's ``HADDR[1:0]``, timed with A1's models.
+     - the views check on A1, which lists both pins at every corner; the integration notes' A1 section
+   * - 24
+     - The shared sign-off settings list ``haddr[1:0]`` as unread, and an included file cannot be overridden, so A1 would sign off under a reason that is false for it.
+     - minor
+     - The entry moves to the configurations of ``hmc`` and ``hmc_eco``. ``hmc_a1`` has its own, without the two bits.
+     - the ``structure`` check of ``hmc_a1``
+   * - 25
+     - The ``haddr`` pins are M4 shapes, so a list of held layers based on M1 pin access alone would forbid the route from the port.
+     - minor
+     - The change is expected on V1 to V3 and M2 to M4, and on M1 only where a tie net's M1 shape must be cut. V4 and above are held. Each ``haddr`` bit joins the logic through a spare buffer near the left edge.
+     - the ``[frozen]`` layers of ``hmc_a1``; the changed masks in ``make a1-count``

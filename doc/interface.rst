@@ -164,7 +164,19 @@ AHB-Lite slave
 --------------
 
 The slave decodes ``haddr[11:2]`` and takes 32-bit transfers. ``hsize`` is not
-checked, and a narrower write writes the whole word. ``hresp`` is always OKAY.
+checked. ``hresp`` is always OKAY. The two revisions differ in how a narrow
+write of ``CTRL`` acts; ``ID`` tells them apart:
+
+* Revision A0 does not read ``haddr[1:0]``. A write of ``CTRL`` of any size and
+  offset writes ``enable`` from ``hwdata[0]``.
+* Revision A1 writes ``CTRL`` only on a write transfer that includes byte lane
+  0, that is with ``haddr[1:0]`` equal to 0 in the address phase: a byte at
+  offset 0, a halfword at offset 0, or a word. A byte write to offsets 1 to 3
+  or a halfword write to offset 2 leaves ``enable`` as it is. A1 needs the
+  master's ``HADDR[1:0]`` on ``haddr[1:0]``.
+
+In both revisions a write to an RC register clears it whatever its size and
+offset, and a write of any other register ignores the write data's size.
 A transfer is taken in an address phase with ``hsel``, ``hready`` and
 ``htrans[1]`` high. Registers of the ``hclk`` domain answer with no wait
 state. Registers of the core and word domains are read and cleared through a
@@ -188,8 +200,8 @@ Register map
      - ``ID``
      - hclk
      - RO
-     - 0x484D4301
-     - block identifier and version
+     - 0x484D4301 (A0), 0x484D4302 (A1)
+     - block identifier; the low byte is the revision
    * - 0x004
      - ``CTRL``
      - hclk
@@ -257,6 +269,19 @@ Register map
      - 0
      - frames delivered on output lane i
 
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Narrow write of ``CTRL`` at offsets 1 to 3
+   * - A0
+     - 0x484D4301
+     - writes ``enable`` from ``hwdata[0]``
+   * - A1
+     - 0x484D4302
+     - ignored
+
 RC registers are read normally and cleared by any write. Counters are 32 bits
 wide and wrap. Reads of unmapped offsets return 0, and writes to unmapped or
 read-only offsets are ignored, all without wait states.
@@ -280,7 +305,21 @@ Where requests meet
    * - Case
      - Outcome
    * - AHB read of ``CTRL`` in the cycle after a write to ``CTRL`` (the read's address phase is the write's data phase)
+     - the read returns the value written, forwarded from ``hwdata``; in A1 only after a write that included byte lane 0
+   * - A1: byte write of ``CTRL`` at offset 0, halfword at offset 0, or word write
+     - ``enable`` takes ``hwdata[0]``, as in A0
+   * - A1: byte write of ``CTRL`` at offset 1, 2 or 3, or halfword write at offset 2
+     - ignored: ``enable`` keeps its value whatever ``hwdata[0]`` is (A0: ``enable`` takes ``hwdata[0]``)
+   * - A1: AHB read of ``CTRL`` in the cycle after a write of ``CTRL`` that included byte lane 0
      - the read returns the value written, forwarded from ``hwdata``
+   * - A1: AHB read of ``CTRL`` in the cycle after a narrow write of ``CTRL`` at offset 1, 2 or 3
+     - the read returns the held ``enable``, not ``hwdata[0]`` (A0: ``hwdata[0]``)
+   * - A1: narrow write of ``CTRL`` in the first ``hclk`` cycle after ``hresetn`` rises
+     - taken normally: at offset 0 it writes ``enable``, at offsets 1 to 3 ``enable`` stays 1, its reset value
+   * - A1: narrow write of ``CTRL`` while the core or the word domain is in reset
+     - acts as when no domain is in reset, since ``CTRL`` is an ``hclk`` register: without wait states, writing ``enable`` only if the transfer includes byte lane 0
+   * - narrow write of an RC register, of any size and offset
+     - the register is cleared, in both revisions
    * - AHB read of a core or word register in the cycle after a clearing write to it
      - the read waits until the clear is done and returns the count since the clear
    * - counter increment and clear in the same ``core_clk`` or ``word_clk`` cycle

@@ -562,6 +562,51 @@ core and word domains live in their domains and are read or cleared through a
 four-phase request and acknowledge handshake from ``hclk``, with wait states.
 ``CTRL.enable`` reaches the intake through a two-flop synchronizer.
 
+Revisions
+~~~~~~~~~
+
+The block has two revisions on the same base layers. The low byte of ``ID``
+gives the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Release
+     - Layers
+     - Register slave
+   * - A0
+     - 0x484D4301
+     - 1.1 (with its late-kit change)
+     - every layer
+     - a write of ``CTRL`` of any size and offset writes ``enable`` from ``hwdata[0]``
+   * - A1
+     - 0x484D4302
+     - 1.2
+     - metal and via layers only, on A0's base layers
+     - ``CTRL`` is written only by a write transfer that includes byte lane 0
+
+On the 32-bit little-endian AHB-Lite bus a legal transfer includes byte lane 0
+exactly when ``haddr[1:0]`` is 0: a byte at offset 0, a halfword at offset 0,
+or a word. In A1 the write strobe of ``CTRL`` therefore gains the term
+``haddr[1:0] == 0``, taken in the address phase with the rest of the decode.
+In A0 a byte or halfword write to offsets 1 to 3 writes ``enable`` from
+``hwdata[0]``, a lane that AHB-Lite leaves undefined for such a transfer, so a
+narrow write to another byte of the word can stop the intake. A1 ignores such
+a write. Reads are unchanged in both revisions: a read of ``CTRL`` in the
+cycle after a write that included lane 0 returns the written bit, forwarded
+from ``hwdata``, and in the cycle after a write that did not include lane 0 it
+returns the held ``enable``. A write to an RC register clears it, whatever its
+size and offset, and ``hsize`` stays unread, in both revisions. Everything
+outside the register slave is the same in both.
+
+A1's RTL and bench are kept as one patch of ``rtl/`` and ``tb/`` in
+``eco/a1/``, which make applies to copies in the build folder. ``rtl/`` and
+``tb/`` stay A0's, so that both revisions build from one checkout. A1's
+layout is a metal-only change of A0's final database that uses the spare
+cells (see Floorplan, Revision A1 wiring).
+
 Sizes and margins
 -----------------
 
@@ -725,6 +770,54 @@ of each unit outside the macro band within 30 um of a group after
 legalization, and none on a scan chain. The late-kit ECO leaves every spare
 as it is, and ``make eco-count`` fails if it moves, resizes, removes or
 reconnects one.
+
+Revision A1 wiring
+~~~~~~~~~~~~~~~~~~
+
+Revision A1 is made on A0's final database, the late-kit ECO of release 1.1,
+by ``make a1`` (``eco/a1/a1.tcl``). The stage first compares that database
+with a digest of release 1.1's layout (``eco/a1/a0_layout.digest``: every
+cell's name, master, place, orientation and status, fill included, and every
+shape on V4 to M9) and stops on any difference. It then joins the pins that
+``eco/a1/patch.txt`` lists, destroys the wires of every net whose pins
+changed, and routes those nets alone on M2 to M4 while every other wire is
+held in place. No cell is placed, moved, resized, added or removed.
+
+The patch uses six spares of group 72, the only ``hclk`` group, which lies
+about 15 um from the register slave and from the left edge, where the AHB
+pins are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output drives
+   * - ``spare_72_bufx2_108``
+     - ``haddr[0]``
+     - ``a1_haddr_0``
+   * - ``spare_72_bufx2_109``
+     - ``haddr[1]``
+     - ``a1_haddr_1``
+   * - ``spare_72_nor2x1_006``
+     - ``a1_haddr_0``, ``a1_haddr_1``
+     - ``a1_lane_0``, high for a transfer that includes byte lane 0
+   * - ``spare_72_and2x2_007``
+     - A0's next state of ``ctrl_write``, ``a1_lane_0``
+     - the D input of ``regs.ctrl_write_reg``
+   * - ``spare_72_ao22x1_003`` (B1 and B2 on the tie)
+     - the B input of ``hrdata[0]``'s OA211 in A0, the OR3 that is low while ``ID`` is loaded
+     - that B input in A1, so bit 0 of ``ID`` reads 0
+   * - ``spare_72_or2x2_008``
+     - the B input of ``hrdata[1]``'s OA211 in A0, the NAND2 that is high while ``ID`` is loaded or ``hrdata`` holds
+     - that B input in A1, so bit 1 of ``ID`` reads 1
+
+The ``ID`` change takes only the two bits whose value changes, because
+``hrdata`` loads ``own_data`` while ``hreadyout`` is high, and A0's netlist
+already has a net that is low exactly when ``ID`` is loaded. While
+``hrdata`` holds, the OA211 of bit 1 gives the held bit whatever its B input
+is, so the OR2 changes bit 1 only when ``ID`` is loaded.
+
 
 Power
 -----
