@@ -49,7 +49,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function FORCE
+.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function test-a1 FORCE
 all: report check
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -277,20 +277,21 @@ VIEWS_DESIGN ?= $(BUILD_DIR)
 views:
 	scripts/views.sh $(VIEWS_DESIGN) $(VIEWS_DESIGN)/views
 
-# Rebuild the frozen design to GDS and the ECO on it, run the own checks and
-# views, and sign off both, one sign-off at a time (scripts/signoff_pair.sh).
-# Every step runs, and the target fails at the end if any step failed or a
-# verdict is not SIGNOFF PASS.
+# Rebuild the frozen design to GDS, the ECO on it and revision A1 on the
+# ECO, run the own checks and views, and sign off all three, one sign-off
+# at a time (scripts/signoff_release.sh). Every step runs, and the target
+# fails at the end if any step failed or a verdict is not SIGNOFF PASS.
 SIGNOFF_FROZEN_JOBS ?= 8
 SIGNOFF_ECO_JOBS ?= 7
+SIGNOFF_A1_JOBS ?= 7
 SIGNOFF_RECORD ?=
 
 eco-views:
 	$(MAKE) --no-print-directory views VIEWS_DESIGN=$(BUILD_DIR)/eco
 
 signoff:
-	MAKE="$(MAKE)" BUILD_DIR=$(BUILD_DIR) SIGNOFF_FROZEN_JOBS=$(SIGNOFF_FROZEN_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
-	  scripts/signoff_pair.sh
+	MAKE="$(MAKE)" BUILD_DIR=$(BUILD_DIR) SIGNOFF_FROZEN_JOBS=$(SIGNOFF_FROZEN_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) \
+	  SIGNOFF_A1_JOBS=$(SIGNOFF_A1_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_release.sh
 
 # Check the floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/4_place.odb
@@ -313,7 +314,7 @@ ci: $(BUILD_DIR)/4_place.odb
 SIGNOFF_JOBS ?= 8
 
 test:
-	$(MAKE) -j3 test-model test-scripts test-function ci-background
+	$(MAKE) -j4 test-model test-scripts test-function test-a1 ci-background
 
 # Run the flow part at a lower priority: the function checks' simulator
 # builds are the longest path of the test, so they get the cores first
@@ -325,10 +326,16 @@ test-model:
 
 # Test the sign-off driver's verdict logic with stub commands
 test-scripts:
-	tests/signoff_pair_test.sh
+	tests/signoff_release_test.sh
 
 test-function:
 	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Run revision A1's bench on A1's RTL, from the patched copies
+SIGNOFF_A1_TEST_JOBS ?= 4
+
+test-a1: a1-sources
+	signoff run signoff/hmc_a1.toml --only design,bench -j $(SIGNOFF_A1_TEST_JOBS) --out build/signoff/a1_function
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/6_final.* $(STAMPS) $(BUILD_DIR)/reports
@@ -356,3 +363,6 @@ eco-scan-sim:
 
 eco-xcheck-netlist:
 	SHIFT_ODB=$(BUILD_DIR)/eco/6_final.odb SIM_DIR=$(BUILD_DIR)/eco/sim scripts/reset_xcheck.sh netlist
+
+# Revision A1, a metal-only change of the ECO
+include eco/a1/a1.mk

@@ -1,4 +1,4 @@
-include = ["signoff/hmc.limits.toml", "signoff/hmc.bumps.toml", "signoff/hmc.common.toml"]
+include = ["signoff/hmc.limits.toml", "signoff/hmc.bumps.toml", "signoff/hmc.common.toml", "signoff/hmc.latekit.toml"]
 design = "design.json"
 patience = 4
 
@@ -11,46 +11,21 @@ synth = "build/hmc/1_synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
+# Inputs that revision A0's AHB-Lite slave does not read, as the interface
+# specification's AHB-Lite slave section and register map give them
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]",
+  "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
+  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]",
+  "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave decodes haddr[11:2] and takes every transfer as 32 bits, so hsize and the byte address are not read; htrans[1] alone tells an active transfer from IDLE and BUSY; the only writable bit is CTRL bit 0, and writes to the read-and-clear registers ignore their data"
+
 # The ECO starts from the frozen final database
 [frozen]
 start = "build/hmc/6_final.odb"
 keep = ["logic", "ports", "pins", "outline"]
-
-# Late kit corners: Liberty with the banned cells marked dont_use, and
-# extraction rules with raised wire capacitance. Every flavour is loaded,
-# so that a cell of any flavour the ECO picks is timed.
-[[corner]]
-name = "SS"
-lib = [
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz"]
-rcx = "$latekit/rcx_patterns.rules"
-
-[[corner]]
-name = "TT"
-lib = [
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz"]
-rcx = "$latekit/rcx_patterns.rules"
-
-[[corner]]
-name = "FF"
-lib = [
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz", "$latekit/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz",
-  "$latekit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib", "$latekit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz"]
-rcx = "$latekit/rcx_patterns.rules"
 
 # Changed instances, as a share of the 80,496 logic instances of the frozen
 # database of release 1.1 (run 026): make eco-count's start count, cells with
