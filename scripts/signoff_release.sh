@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# Build the frozen design and the late-kit ECO, run the own checks and the
-# views, and sign off both (make signoff).
+# Release build and sign-off of hmc (make signoff)
 #
-# The ECO is built alone once the frozen design is, and the two sign-off
-# runs follow one after the other, each beside its design's own checks and
-# views, because none of these three fits the memory beside another. Every
-# step runs, and the script fails at the end if any step failed or either
+# Builds revision A0 (the frozen design and its late-kit ECO) and revision
+# A1 on the ECO, runs the own checks and views, and signs off all three.
+# The ECO and A1 are built alone once the frozen design is, and the three
+# sign-off runs follow one after the other, each beside its design's own
+# checks and views, because none of these fits the memory beside another.
+# Every step runs, and the script fails at the end if any step failed or a
 # verdict is not SIGNOFF PASS.
 # MAKE and SIGNOFF name the commands, so that a test can stand stubs in.
-# With SIGNOFF_RECORD set, both sign-off runs write their figures to
+# With SIGNOFF_RECORD set, the sign-off runs write their figures to
 # runs/signoff.csv instead of comparing them with it.
 
 set -uo pipefail
@@ -20,6 +21,7 @@ build=${BUILD_DIR:-build/hmc}
 logs=$build/logs
 frozen_jobs=${SIGNOFF_FROZEN_JOBS:-8}
 eco_jobs=${SIGNOFF_ECO_JOBS:-7}
+a1_jobs=${SIGNOFF_A1_JOBS:-7}
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -46,6 +48,46 @@ sign() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" "$log"
 }
 
+# Build steps of one design, in order; the design counts as built only if
+# every step passed
+build_steps() {
+  local built=1 name
+  for name in "$@"; do
+    step "$name" || { failed="$failed $name"; built=0; }
+  done
+  [ "$built" -eq 1 ]
+}
+
+# Sign off one design beside its own checks, or list them all as not
+# passed when the design did not build
+sign_beside() {
+  local built=$1 label=$2 config=$3 jobs=$4
+  shift 4
+  local checks=() options=() name job=""
+  while [ $# -gt 0 ] && [ "$1" != -- ]; do
+    checks+=("$1")
+    shift
+  done
+  [ $# -gt 0 ] && shift
+  options=("$@")
+  if [ "$built" -eq 1 ]; then
+    echo "== signoff run $config"
+    sign "signoff_$label" "$config" -j "$jobs" "${record[@]}" "${options[@]}" & job=$!
+  else
+    failed="$failed $(basename "$config" .toml)"
+  fi
+  for name in "${checks[@]}"; do
+    if [ "$built" -eq 0 ]; then
+      failed="$failed $name"
+      continue
+    fi
+    step "$name" || failed="$failed $name"
+  done
+  if [ -n "$job" ]; then
+    wait "$job" || failed="$failed $(basename "$config" .toml)"
+  fi
+}
+
 echo "== make final"
 if ! "$make" --no-print-directory final; then
   echo "signoff: the frozen design did not build"
@@ -53,38 +95,24 @@ if ! "$make" --no-print-directory final; then
 fi
 
 # Build the ECO alone: its route check took up to 28.6 GB, and the kernel
-# stopped it beside the frozen sign-off run (run 024)
-eco_built=1
-for name in latekit eco eco-count; do
-  step "$name" || { failed="$failed $name"; eco_built=0; }
-done
-
-# Sign off the frozen design beside its own checks
-echo "== signoff run signoff/hmc.toml"
-sign signoff signoff/hmc.toml -j "$frozen_jobs" "${record[@]}" & frozen=$!
-for name in bumps scan-sim xcheck xcheck-netlist views; do
-  step "$name" || failed="$failed $name"
-done
-wait "$frozen" || failed="$failed hmc"
-
-# Sign off the ECO beside its own checks
-eco=""
-if [ "$eco_built" -eq 1 ]; then
-  echo "== signoff run signoff/hmc_eco.toml"
-  sign signoff_eco signoff/hmc_eco.toml -j "$eco_jobs" "${record[@]}" -D "eco=$build/eco" -D "latekit=$build/latekit" & eco=$!
-else
-  failed="$failed hmc_eco"
-fi
-for name in eco-scan-sim eco-xcheck-netlist eco-views; do
-  if [ "$eco_built" -eq 0 ]; then
-    failed="$failed $name"
-    continue
+# stopped it beside the frozen sign-off run (run 024). A1 is built on the
+# ECO's final database, once the ECO has passed its count.
+eco_built=0
+a1_built=0
+if build_steps latekit eco eco-count; then
+  eco_built=1
+  if build_steps a1-sources a1-synth a1 a1-count; then
+    a1_built=1
   fi
-  step "$name" || failed="$failed $name"
-done
-if [ -n "$eco" ]; then
-  wait "$eco" || failed="$failed hmc_eco"
+else
+  failed="$failed a1-sources a1-synth a1 a1-count"
 fi
+
+sign_beside 1 frozen signoff/hmc.toml "$frozen_jobs" bumps scan-sim xcheck xcheck-netlist views
+sign_beside "$eco_built" eco signoff/hmc_eco.toml "$eco_jobs" eco-scan-sim eco-xcheck-netlist eco-views \
+  -- -D "eco=$build/eco" -D "latekit=$build/latekit"
+sign_beside "$a1_built" a1 signoff/hmc_a1.toml "$a1_jobs" a1-scan-sim a1-xcheck a1-xcheck-netlist a1-views a1-bench-on-a0 \
+  -- -D "a0=$build/eco" -D "a1=$build/a1" -D "a1_design=$build/a1/design.json" -D "latekit=$build/latekit"
 
 if [ -n "$failed" ]; then
   echo "signoff: not passed:$failed"
