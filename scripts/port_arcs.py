@@ -54,7 +54,7 @@ def pin_arcs(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--clock', required=True)
-    parser.add_argument('--pins', nargs='+', required=True)
+    parser.add_argument('--pin', dest='pins', action='append', required=True)
     parser.add_argument('libs', nargs='+')
     args = parser.parse_args()
 

@@ -84,7 +84,7 @@ A1_MODELS := $(foreach corner,SS TT FF,$(foreach bound,late early,$(A1_DIR)/view
 
 a1-views:
 	$(MAKE) --no-print-directory views VIEWS_DESIGN=$(A1_DIR)
-	python3 scripts/port_arcs.py --clock hclk --pins "haddr[0]" "haddr[1]" $(A1_MODELS)
+	python3 scripts/port_arcs.py --clock hclk --pin "haddr[0]" --pin "haddr[1]" $(A1_MODELS)
 	@test -s $(BUILD_DIR)/eco/views/hmc.lef || { echo "a1-views: no A0 abstract $(BUILD_DIR)/eco/views/hmc.lef"; exit 1; }
 	@cmp $(BUILD_DIR)/eco/views/hmc.lef $(A1_DIR)/views/hmc.lef && echo "a1-views: the abstract equals A0's"
 
