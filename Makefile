@@ -331,10 +331,11 @@ test-scripts:
 test-function:
 	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# Run revision A1's bench on A1's RTL, from the patched copies
+# Run revision A1's bench on A1's RTL, from the patched copies. Its
+# configuration names the late kit's Liberty, which every check reads.
 SIGNOFF_A1_TEST_JOBS ?= 4
 
-test-a1: a1-sources
+test-a1: a1-sources latekit
 	signoff run signoff/hmc_a1.toml --only design,bench -j $(SIGNOFF_A1_TEST_JOBS) --out build/signoff/a1_function
 
 clean:
