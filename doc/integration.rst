@@ -144,9 +144,9 @@ neighbours of each clock pin, which are 0.096 um from it.
 
 The ports and their behaviour are described in the interface document's
 ports section. ``hresp`` is tied to OKAY, and the AHB-Lite inputs that the
-slave does not read (``haddr[1:0]``, ``hsize``, ``htrans[0]``,
-``hwdata[31:1]``) must still be driven, since the block leaves them unconnected
-inside.
+slave does not read (``hsize``, ``htrans[0]``, ``hwdata[31:1]``, and in
+revision A0 ``haddr[1:0]``) must still be driven, since the block leaves them
+unconnected inside. Revision A1 reads ``haddr[1:0]`` (see Revision A1).
 
 Supplies
 --------
@@ -719,3 +719,50 @@ check passed. The figures of the sections above are those of the frozen
 design's views of run 022. The late kit changes no cell's timing tables, only which cells may
 be used, so the ECO's models are written with the same Liberty files and
 the ECO's late-kit SPEF.
+
+Revision A1
+-----------
+
+Revision A1 (release 1.2) is a metal-only change of A0, the late-kit ECO's
+final database. Its outline, abstract, pins, supplies, bump map, clock trees
+and cells are A0's, so every section above holds for it, and only the
+register slave behaves differently:
+
+* ``ID`` reads 0x484D4302, where A0 reads 0x484D4301.
+* ``CTRL`` is written only by a write transfer that includes byte lane 0,
+  that is with ``haddr[1:0]`` equal to 0. A byte or halfword write to
+  another offset of ``CTRL`` leaves ``enable`` as it is.
+
+At the registers, the D input of ``regs.ctrl_write_reg`` now takes A0's
+write strobe ANDed with ``haddr[1:0] == 0``, and bits 0 and 1 of
+``hrdata``'s next state take the new ``ID`` value. The specification's
+floorplan section (Revision A1 wiring) lists the six spare cells and the
+nets.
+
+``haddr[1:0]`` must now carry the master's ``HADDR[1:0]``. A chip that ties
+them low, as A0's notes allowed, gets A0's behaviour for narrow writes of
+``CTRL``. The two pins are timed like the rest of the AHB-Lite inputs
+(1,800 ps maximum, 0 ps minimum against ``hclk`` at the block's mean
+arrival), and A1's timing models carry their setup and hold arcs at every
+corner, which A0's do not. Each pin joins the logic through a spare buffer
+near the left edge, so its load is one ``BUFx2`` input and the wire to it.
+Against ``hclk`` at the block's pin, the models of run 028 let the two bits
+arrive up to 3,896 ps after the edge at SS and ask them to hold for 97 ps at
+SS, 77 ps at TT and 71 ps at FF. That is more hold than the other address
+bits need (47 to 49 ps at SS), because the two bits reach ``ctrl_write``
+through three gates only, but it lies well inside the budget, since the
+block's mean ``hclk`` arrival is about 160 ps at SS. ``haddr[11:2]`` and
+``hwdata[0]`` reach the changed gates too and lose up to 173 ps of setup
+margin at SS against A0, keeping at least 3,443 ps after the edge, while
+``hsel``, ``htrans[1]`` and ``hready`` need up to 48 ps less hold than in A0
+(``views/check/inputs_*.txt`` of the two revisions in run 028).
+
+The masks that change are M1 to M4 and V1 to V3. M1 changes only where a V1
+via lands on a pin of a changed net and its landing reaches past the pin.
+The front-end layers, fill, V4 to V8 and M5 to M9 are A0's. ``make
+a1-count`` lists every change.
+
+``make a1-views`` writes A1's views into ``build/hmc/a1/views`` and checks
+that its abstract equals A0's and that every late and early model has setup
+and hold arcs on ``haddr[0]`` and ``haddr[1]``.
+
