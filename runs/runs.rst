@@ -261,3 +261,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers
      - 82,155 cells with 1,679 spares; ECO 5 changed
+   * - 028
+     - 183b86a to 717845a, project folder
+     - A0 rebuilt (ECO equal to run 027), digest written; A1 stage, ``a1-count`` and A1's own steps passed; A1 sign-off 29 passed, ``rtl`` failed
+     - +14.8 (SS, late kit)
+     - 0.0
+     - +3.9 FF
+     - 0
+     - 0 router markers
+     - no cell changed; 6 spares used

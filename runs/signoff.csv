@@ -14,6 +14,22 @@ hmc,setup_slack_ns,0.015842
 hmc,synth_cells,62588
 hmc,timed_endpoints,70994
 hmc,wire_length_um,646482
+hmc_a1,a1_cells_changed,0
+hmc_a1,bench_drain_bits_per_word_cycle,256
+hmc_a1,bench_intake_cores_per_cycle,1
+hmc_a1,cell_area_um2,12900
+hmc_a1,core_area_um2,40285.5
+hmc_a1,die_area_um2,42074
+hmc_a1,excepted_endpoints,12732
+hmc_a1,exceptions,32
+hmc_a1,hold_slack_ns,0.003857
+hmc_a1,max_delays_ns,6.6
+hmc_a1,period_ns,0.9009
+hmc_a1,power_mw,121.957
+hmc_a1,setup_slack_ns,0.014846
+hmc_a1,synth_cells,61903
+hmc_a1,timed_endpoints,70994
+hmc_a1,wire_length_um,646789
 hmc_eco,bench_drain_bits_per_word_cycle,256
 hmc_eco,bench_intake_cores_per_cycle,1
 hmc_eco,cell_area_um2,12900
