@@ -3,8 +3,8 @@ Run 028: revision A1 on a rebuilt A0
 
 The first build of revision A1. The build folder was empty, and make built
 A0 (the frozen design and its late-kit ECO) with the flow of release 1.1,
-unchanged since commit c9bdb8e, then the A1 stage on A0's final database. The
-helpers' bench builds shared the machine throughout. It started at 02:42.
+unchanged since commit c9bdb8e, then the A1 stage on A0's final database. Builds of
+A1's bench shared the machine throughout. It started at 02:42.
 
 A0 rebuilt
 ----------
