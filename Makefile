@@ -21,8 +21,7 @@ COMMON_SETTINGS := DESIGN_JSON PLATFORM_DIR LIB_DIR LEF_DIR TECH_LEF SITE MACROS
 SYNTH_SETTINGS := $(sort $(COMMON_SETTINGS) DESIGN_SOURCES $(filter-out %_SETTINGS,$(filter SYNTH_%,$(.VARIABLES))))
 FLOOR_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter FLOOR_%,$(.VARIABLES))) SCAN_SWAP PDN_M6_PITCH $(filter PDN_MESH_%,$(.VARIABLES)))
 PDN_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter PDN_%,$(.VARIABLES))) FLOOR_MACRO_HALO)
-GSPARE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SPARE_%,$(.VARIABLES))) REPAIR_DONT_USE FLOOR_MACRO_HALO)
-PLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SCAN_%,$(.VARIABLES))) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
+GPLACE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SCAN_%,$(.VARIABLES))) PLACE_DENSITY PLACE_TIMING_DRIVEN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 SPARE_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter SPARE_%,$(.VARIABLES))) REPAIR_DONT_USE FLOOR_MACRO_HALO)
 PLACE_SETTINGS := $(sort $(COMMON_SETTINGS) PLACE_SLEW_MARGIN PLACE_CAP_MARGIN FLOOR_SIGNAL_LAYERS FLOOR_CLOCK_LAYERS)
 REPORT_SETTINGS := $(sort $(COMMON_SETTINGS) $(filter-out %_SETTINGS,$(filter REPORT_%,$(.VARIABLES))))
@@ -49,7 +48,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function test-a1 FORCE
+.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function FORCE
 all: report check
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -277,13 +276,12 @@ VIEWS_DESIGN ?= $(BUILD_DIR)
 views:
 	scripts/views.sh $(VIEWS_DESIGN) $(VIEWS_DESIGN)/views
 
-# Rebuild the frozen design to GDS, the ECO on it and revision A1 on the
-# ECO, run the own checks and views, and sign off all three, one sign-off
-# at a time (scripts/signoff_release.sh). Every step runs, and the target
-# fails at the end if any step failed or a verdict is not SIGNOFF PASS.
+# Rebuild the frozen design to GDS and the ECO on it, run the own checks
+# and views, and sign off both, one sign-off at a time
+# (scripts/signoff_release.sh). Every step runs, and the target fails at
+# the end if any step failed or a verdict is not SIGNOFF PASS.
 SIGNOFF_FROZEN_JOBS ?= 8
 SIGNOFF_ECO_JOBS ?= 7
-SIGNOFF_A1_JOBS ?= 7
 SIGNOFF_RECORD ?=
 
 eco-views:
@@ -291,7 +289,7 @@ eco-views:
 
 signoff:
 	MAKE="$(MAKE)" BUILD_DIR=$(BUILD_DIR) SIGNOFF_FROZEN_JOBS=$(SIGNOFF_FROZEN_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) \
-	  SIGNOFF_A1_JOBS=$(SIGNOFF_A1_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_release.sh
+	  SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_release.sh
 
 # Check the floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/4_place.odb
@@ -314,7 +312,7 @@ ci: $(BUILD_DIR)/4_place.odb
 SIGNOFF_JOBS ?= 8
 
 test:
-	$(MAKE) -j4 test-model test-scripts test-function test-a1 ci-background
+	$(MAKE) -j4 test-model test-scripts test-function ci-background
 
 # Run the flow part at a lower priority: the function checks' simulator
 # builds are the longest path of the test, so they get the cores first
@@ -330,13 +328,6 @@ test-scripts:
 
 test-function:
 	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
-
-# Run revision A1's bench on A1's RTL, from the patched copies. Its
-# configuration names the late kit's Liberty, which every check reads.
-SIGNOFF_A1_TEST_JOBS ?= 4
-
-test-a1: a1-sources latekit
-	signoff run signoff/hmc_a1.toml --only design,bench -j $(SIGNOFF_A1_TEST_JOBS) --out build/signoff/a1_function
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/6_final.* $(STAMPS) $(BUILD_DIR)/reports
@@ -365,5 +356,3 @@ eco-scan-sim:
 eco-xcheck-netlist:
 	SHIFT_ODB=$(BUILD_DIR)/eco/6_final.odb SIM_DIR=$(BUILD_DIR)/eco/sim scripts/reset_xcheck.sh netlist
 
-# Revision A1, a metal-only change of the ECO
-include eco/a1/a1.mk

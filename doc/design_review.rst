@@ -5,7 +5,8 @@ The plan was reviewed twice before the RTL was written, and its revision A1
 once more before that change was made, each time by reading the requirements
 and the plan and working concrete cases through them. The
 tables below keep each fault that was shown with a failing case, how it was
-fixed, and the test or run that covers it. Bench runs are named by their
+fixed, and the test or run that covers it. The last table holds the faults
+found after A1 that revision B0 fixes. Bench runs are named by their
 ``+test`` argument.
 
 First review
@@ -171,3 +172,41 @@ Revision A1 review
      - minor
      - The change is expected on V1 to V3 and M2 to M4, and on M1 only where a tie net's M1 shape must be cut. V4 and above are held. Each ``haddr`` bit joins the logic through a spare buffer near the left edge.
      - the ``[frozen]`` layers of ``hmc_a1``; the changed masks in ``make a1-count``
+
+Revision B0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - ``core_rst_n`` or ``word_rst_n`` falls just before a clock edge. ``mx_ready`` and ``ol_valid`` came from their registers alone and were still high at that edge. A frame transferred there was lost but counted as delivered in ``FRAMES0`` to ``FRAMES3``, and a core transferred there was lost with its event.
+     - serious
+     - ``mx_ready`` and ``ol_valid`` are each the AND of their output register and their domain's reset synchronizer output. Each falls with its reset port and is low at every edge at which its domain is in reset, and no transfer at such an edge is taken or counted.
+     - ``test=reset_edges`` (``mx_ready`` and ``ol_valid`` at edges where a reset port has just fallen)
+   * - 27
+     - A second word or core reset arrives while the FIFO read sides wait for the flush after the first. It could cancel the flush toggle, so that output hung, or let a read side take an earlier flush as its answer, so that it sent a stale frame and broke the stream.
+     - serious
+     - The flush is a four-phase request and acknowledge handshake per output lane. A read side asks after every reset of its own and reads again only after an acknowledge that answers a request raised since its latest reset. The builder acknowledges only once all four read sides ask, and holds the acknowledge until every request has fallen.
+     - ``test=reset_spacing`` (word and core resets at close spacings)
+   * - 28
+     - The word reset reached the builder's issue logic asynchronously, so registers that it does not clear could split at one edge, some seeing the reset and others not. An event was then freed twice or lost for good.
+     - serious
+     - The builder sees the word reset through a two-flop synchronizer behind the ``core_clk`` reset synchronizer, and each FIFO read side sees its resets through a two-flop synchronizer in ``word_clk`` for its flush logic. Every copy that such registers see changes only at a clock edge of their own clock.
+     - ``test=reset_edges`` (an assertion that the builder's word reset changes only at ``core_clk`` edges); ``test=reset_spacing``
+   * - 29
+     - A ``core_rst_n`` pulse with no ``core_clk`` edge inside gives only the two edges of the synchronizer's release. The packer's chunk and window registers had no reset, and a record in them was carried into the next frame.
+     - serious
+     - The packer's chunk and window data registers are cleared in reset. A low pulse of any width on ``core_rst_n`` or ``word_rst_n`` is then a full reset of its domains.
+     - ``test=reset_edges`` (short core and word reset pulses)
+   * - 30
+     - A change of placement density, timing-driven placement or a scan setting did not rerun global placement, because that stage's stamp named an empty settings list. The later stages then built on a placement made with the old settings.
+     - minor
+     - The global placement stamp names its settings in the Makefile, among them ``PLACE_DENSITY``, ``PLACE_TIMING_DRIVEN`` and the ``SCAN_`` settings.
+     - the stage stamps, which change and rerun the stage when one of its settings changes

@@ -1,15 +1,16 @@
 Hit-map compressor integration
 ==============================
 
-``hmc`` is delivered to the chip as one hard block on ASAP7. It is a
-rectangle of 250.128 x 168.210 um that holds 80,312 cells (taps and fill
-left out) and 20 SRAM macros (run 022), with its signal pins on the top,
-left and bottom edges, a corner left free for the chip's process monitor,
-and its supplies on the M9 straps of its own power grid. The frozen design
-is the one that ``make signoff`` built from a clean clone in run 022, and
-again in runs 024 and 025 (release 1.0), byte for byte the same database,
-and its sign-off passed in all three. Figures name the run that produced them. Those of the views come
-from ``make views`` on the final database of run 022.
+``hmc`` is delivered to the chip as one hard block on ASAP7, revision B0.
+It is a rectangle of 250.128 x 168.210 um that holds 80,312
+cells (taps and fill left out) and 20 SRAM macros (run 022),
+with its signal pins on the top, left and bottom edges, a corner left free
+for the chip's process monitor, and its supplies on the M9 straps of its own
+power grid. The frozen design is the one that ``make signoff`` built from a
+clean clone in run 022, and again in runs 024 and 025, byte for
+byte the same database, and its sign-off passed in all three. Figures name
+the run that produced them. Those of the views come from ``make views`` on
+the final database of run 022.
 
 Outline and placement
 ---------------------
@@ -51,7 +52,8 @@ Keep-out
 
 The bottom-right corner is kept free for the process monitor. The
 specification's floorplan section sizes it at W/6 + 5 um by H/4 + 5 um, and the
-flow snaps it outwards to the site and row grid, which gives 46.710 x 47.250 um.
+flow snaps it outwards to the site and row grid, which gives 46.710 x 47.250 um
+.
 It holds no cell, no macro and no shape below M5. The rows that reach it, and
 the row just above it, end at its left edge, and the flow blocks M1 to M4 over
 it. The GDS of run 022 was read with KLayout for shapes inside it. Only
@@ -144,9 +146,9 @@ neighbours of each clock pin, which are 0.096 um from it.
 
 The ports and their behaviour are described in the interface document's
 ports section. ``hresp`` is tied to OKAY, and the AHB-Lite inputs that the
-slave does not read (``hsize``, ``htrans[0]``, ``hwdata[31:1]``, and in
-revision A0 ``haddr[1:0]``) must still be driven, since the block leaves them
-unconnected inside. Revision A1 reads ``haddr[1:0]`` (see Revision A1).
+slave does not read (``hsize``, ``htrans[0]`` and ``hwdata[31:1]``) must
+still be driven, since the block leaves them unconnected inside. The slave
+reads ``haddr[1:0]`` (see Revision B0).
 
 Supplies
 --------
@@ -185,8 +187,9 @@ The table was checked against ``flow/config.mk`` and ``flow/pdn.tcl`` as
 they stand, which are those that built run 022. The grid was sized from a
 layer-by-layer analysis of where the static drop is lost (run 010). On the
 final database of run 022 the sign-off command's static analysis gives
-1.96% of drop on VDD and 2.27% on VSS, against the specification's 3% per
-rail, at 121.18 mW in all at the typical corner. Take the pin shapes from
+1.96% of drop on VDD and 2.27% on VSS, against the
+specification's 3% per rail, at 121.18 mW in all at the typical
+corner. Take the pin shapes from
 the abstract. Each M9 strap runs the full height of the block and is a pin of
 its net, and the M8 straps end in pins on the left and right edges.
 
@@ -265,41 +268,47 @@ Clocks and resets
 The three clocks are asynchronous to each other, and the block crosses
 between them only through its own synchronizers and Gray-coded pointers
 (the specification's clocks and resets section). You give no timing
-relation between them. The insertion delays are the mean arrival at the
-registers and the spread of all registers, from ``make clocks`` on the final
-database of run 022.
+relation between them, but ``core_clk`` and ``word_clk`` must each keep to the
+lowest frequency in the table, and no clock may stop while the block is in
+use. The insertion delays are the mean arrival at the registers
+and the spread of all registers, from ``make clocks`` on the final database
+of run 022.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
+     - Lowest frequency
      - Setup uncertainty
      - Registers
      - Insertion at SS (spread)
      - Insertion at FF (spread)
    * - ``core_clk``
      - 900.9 ps (1.11 GHz)
+     - 40% of ``hclk`` (100 MHz)
      - 27.1 ps
      - 16,255
      - 363.3 ps (325.9 to 411.3)
      - 225.5 ps (209.4 to 260.8)
    * - ``word_clk``
      - 2.5 ns (400 MHz)
+     - 40% of ``hclk`` (100 MHz)
      - 75 ps
      - 504
      - 222.5 ps (210.2 to 231.4)
      - 144.5 ps (134.3 to 152.0)
    * - ``hclk``
      - 4.0 ns (250 MHz)
+     -
      - 120 ps
      - 61
      - 164.9 ps (150.7 to 173.8)
      - 108.3 ps (96.7 to 115.2)
 
 Hold uncertainty is 8 ps on every clock. The 20 SRAM macros are clocked by
-``core_clk`` on the register tree, between 4 ps and 26 ps after its mean
-at SS. The timing models carry the insertion of each clock pin as its
+``core_clk`` on the register tree, between 4 ps and 26 ps after
+its mean at SS. The timing models carry the insertion of each clock pin as its
 minimum and maximum clock-tree path, so your clock tree can balance the
 block's pins against your own registers, and your timing must use propagated
 clocks for the models' arcs to hold.
@@ -323,6 +332,16 @@ clocks for the models' arcs to hold.
      - low
      - synchronous to ``hclk``
      - resets the ``hclk`` domain directly, timed as an AHB-Lite input
+
+A low pulse of any width on ``core_rst_n`` or ``word_rst_n`` is a full reset
+of its domains, so you need not stretch either over a number of clock cycles.
+``mx_ready`` falls with ``core_rst_n``, and ``ol_valid`` with ``core_rst_n`` or
+``word_rst_n``, at once and without a clock edge. That fall is not timed
+against ``core_clk`` or ``word_clk``. A register of yours that samples
+``mx_ready`` or ``ol_valid`` can therefore see it change inside its setup and
+hold window while the reset falls. The block neither takes a core nor counts
+a frame as sent at an edge at which its domain is in reset, whatever your side
+captured at that edge.
 
 In mode ``func`` the path from ``core_rst_n`` and ``word_rst_n`` to the
 synchronizers is bounded at 900 ps inside the block and has no hold check.
@@ -398,7 +417,8 @@ The models give the block's side of each budget at each corner. At SS, for
 example, ``mx_valid`` may rise up to 49 ps and fall up to 63 ps after
 ``core_clk`` reaches the block's pin and must hold for 219 ps after it, and
 ``mx_ready`` changes 724 ps after that edge at 10 fF (the views of run 022,
-with the input figures timed on ``hmc_SS.lib`` alone in OpenSTA). These
+with the input figures timed on ``hmc_SS.lib`` alone in
+OpenSTA). These
 figures include the block's clock insertion, which is why your registers on
 the matrix bus must be clocked close to the block's mean arrival and not at
 its clock pin.
@@ -614,13 +634,14 @@ The following are therefore estimates and not corner figures:
 
 * every setup and hold slack inside the block that starts or ends at an SRAM
   pin at SS or FF, and with it the block's closure on those paths
-* the macros' power, 89.9 mW of the 121.18 mW total of run 022 (the typical
-  models' power and the fixed 1.6 and 0.4 mW each), and with it the IR drop
-  of run 022
+* the macros' power, 89.9 mW of the 121.18 mW total of run 022
+  (the typical models' power and the fixed 1.6 and 0.4 mW
+  each), and with it the IR drop
 
 No port path passes through an SRAM, since the matrix bus is registered at
 the port, the other inputs end at registers and every output is driven from
-a register. The models' setup, hold and clock-to-output arcs therefore rest
+registers (``mx_ready`` and ``ol_valid`` through an AND with a reset
+synchronizer). The models' setup, hold and clock-to-output arcs therefore rest
 on the kit's characterized cells alone.
 
 Late-kit ECO
@@ -629,20 +650,20 @@ Late-kit ECO
 The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 ``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
 M4 and 5% on M5 to M7. The frozen design holds none of the banned cells, and
-no spare cell is one of them. In release 1.1 (run 027) the ECO (``make
-latekit eco eco-count``) ran on the frozen final database with the late
+no spare cell is one of them. In release 1.1 (run 027) the ECO
+(``make latekit eco eco-count``) ran on the frozen final database with the late
 kit's extraction. Its design step repaired two nets over the slew limit with
 two buffers (``wire17834``, ``wire17835``) and one resized cell, and its
 timing step added one hold buffer (``hold17837``) and resized one cell for
 setup at SS. ``_056367_`` and ``input6039`` are the two resized cells. That is
 5 of the frozen design's 80,496 logic instances (cells with signal pins and
-macros, spares left out, ``make eco-count``), 0.0062% against the
-specification's 5%. No instance was removed or moved, no banned cell is left,
+macros, spares left out, ``make eco-count``), 0.0062% against
+the specification's 5%. No instance was removed or moved, no banned cell is left,
 and all 1,679 spares are as the frozen design has them. Refill took out and
 put back fill cells around the changed cells.
 
-In release 1.0 (run 025) the ECO added two buffers and resized five cells,
-7 of 80,332 logic instances.
+In release 1.0 (run 025) the ECO added two buffers and resized
+five cells, 7 of 80,332 logic instances.
 
 In release 1.0 the ECO routed again the nets on the changed cells' pins, and with each
 such net of at most eight pins the other nets of its cells: 8 neighbouring
@@ -703,66 +724,44 @@ database of run 023 with its late-kit SPEF):
      - 167.9 ps (153.3 to 177.0)
      - 110.4 ps (98.4 to 117.5)
 
-The SRAM clock pins lie 4 ps to 27 ps after the ``core_clk`` mean at SS.
+The SRAM clock pins lie 4 ps to 27 ps after the ``core_clk``
+mean at SS.
 
 The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
-Liberty files and extraction rules) on the final database of run 023 gives
-SIGNOFF PASS, with 29 checks passed and 5 not applicable. It finds setup
+Liberty files and extraction rules) on the final database of run 023
+gives SIGNOFF PASS, with 29 checks passed and 5 not applicable. It finds setup
 +6.17 ps at SS and hold +4.16 ps at FF, a clock slew of 34.2 ps at TT
 against the specification's 60 ps, a ``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a
 static IR drop of 1.96% on VDD and 2.28% on VSS at 121.49 mW, of which
 89.9 mW are the macros' estimate.
 
 ``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
-and they replace those of the frozen design. Run 024 wrote them and their
-check passed. The figures of the sections above are those of the frozen
-design's views of run 022. The late kit changes no cell's timing tables, only which cells may
-be used, so the ECO's models are written with the same Liberty files and
-the ECO's late-kit SPEF.
+and they replace those of the frozen design. Run 024 wrote
+them and their check passed. The figures of the sections above are those of
+the frozen design's views of run 022. The late kit changes no
+cell's timing tables, only which cells may be used, so the ECO's models are
+written with the same Liberty files and the ECO's late-kit SPEF.
 
-Revision A1
+Revision B0
 -----------
 
-Revision A1 (release 1.2) is a metal-only change of A0, the late-kit ECO's
-final database. Its outline, abstract, pins, supplies, bump map, clock trees
-and cells are A0's, so every section above holds for it, and only the
-register slave behaves differently:
+Revision B0 is laid out anew on every layer, so the sections above describe
+its own outline, pins, supplies and views. It has A1's register slave, and its
+resets act at any moment and any spacing (the specification's sections Clocks
+and resets and Resets of one domain alone). Two behaviours of the register
+slave differ from A0:
 
-* ``ID`` reads 0x484D4302, where A0 reads 0x484D4301.
+* ``ID`` reads 0x484D4303, where A0 reads 0x484D4301 and A1 0x484D4302.
 * ``CTRL`` is written only by a write transfer that includes byte lane 0,
   that is with ``haddr[1:0]`` equal to 0. A byte or halfword write to
   another offset of ``CTRL`` leaves ``enable`` as it is.
 
-At the registers, the D input of ``regs.ctrl_write_reg`` now takes A0's
-write strobe ANDed with ``haddr[1:0] == 0``, and bits 0 and 1 of
-``hrdata``'s next state take the new ``ID`` value. The specification's
-floorplan section (Revision A1 wiring) lists the six spare cells and the
-nets.
-
-``haddr[1:0]`` must now carry the master's ``HADDR[1:0]``. A chip that ties
-them low, as A0's notes allowed, gets A0's behaviour for narrow writes of
-``CTRL``. The two pins are timed like the rest of the AHB-Lite inputs
-(1,800 ps maximum, 0 ps minimum against ``hclk`` at the block's mean
-arrival), and A1's timing models carry their setup and hold arcs at every
-corner, which A0's do not. Each pin joins the logic through a spare buffer
-near the left edge, so its load is one ``BUFx2`` input and the wire to it.
-Against ``hclk`` at the block's pin, the models of run 028 let the two bits
-arrive up to 3,896 ps after the edge at SS and ask them to hold for 97 ps at
-SS, 77 ps at TT and 71 ps at FF. That is more hold than the other address
-bits need (47 to 49 ps at SS), because the two bits reach ``ctrl_write``
-through three gates only, but it lies well inside the budget, since the
-block's mean ``hclk`` arrival is about 160 ps at SS. ``haddr[11:2]`` and
-``hwdata[0]`` reach the changed gates too and lose up to 173 ps of setup
-margin at SS against A0, keeping at least 3,443 ps after the edge, while
-``hsel``, ``htrans[1]`` and ``hready`` need up to 48 ps less hold than in A0
-(``views/check/inputs_*.txt`` of the two revisions in run 028).
-
-The masks that change are M1 to M4 and V1 to V3. M1 changes only where a V1
-via lands on a pin of a changed net and its landing reaches past the pin.
-The front-end layers, fill, V4 to V8 and M5 to M9 are A0's. ``make
-a1-count`` lists every change.
-
-``make a1-views`` writes A1's views into ``build/hmc/a1/views`` and checks
-that its abstract equals A0's and that every late and early model has setup
-and hold arcs on ``haddr[0]`` and ``haddr[1]``.
-
+``haddr[1:0]`` must carry the master's ``HADDR[1:0]``. A chip that ties them
+low gets A0's behaviour for narrow writes of ``CTRL``. The two pins are timed
+like the rest of the AHB-Lite inputs (1,800 ps maximum, 0 ps minimum against
+``hclk`` at the block's mean arrival), and the timing models carry their setup
+and hold arcs at every corner. Against ``hclk`` at the block's pin, the models
+of run 028 let the two bits arrive up to 3,896 ps after the edge
+at SS and ask them to hold for 97 ps at SS, 77 ps at TT and 71 ps at FF
+. That lies well inside the budget, since the block's mean
+``hclk`` arrival is about 160 ps at SS.

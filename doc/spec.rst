@@ -32,14 +32,30 @@ Clocks and resets
      - 4.0 ns
      - AHB-Lite slave and ``CTRL``
 
-The three clocks are asynchronous to each other. Each domain has an active-low
-reset port.
+The three clocks are asynchronous to each other. ``core_clk`` and
+``word_clk`` must each run at no less than 40% of the frequency of ``hclk``
+(100 MHz with ``hclk`` at 250 MHz), and no clock may stop while the block is
+in use. The limit leaves margin for the register handshake. With a much slower
+``core_clk`` or ``word_clk``, a read of a core or word register that starts
+once ``hclk`` sees that domain out of reset, but before the domain itself has
+left reset, may never be answered.
+
+Each domain has an active-low reset port.
 
 * ``core_rst_n`` and ``word_rst_n`` are asserted asynchronously and released
   through a two-flop reset synchronizer (``hmc_reset_sync``) in every domain
   that must see them. The synchronizer outputs are the only asynchronous
   resets. All other registers use them as synchronous resets, because no ASAP7
   scan flop has an asynchronous reset.
+* Logic that a reset does not clear sees that reset only through a copy whose
+  assertion is synchronous to its clock as well. The stream builder sees the
+  word reset through a two-flop synchronizer (``hmc_sync``) behind the word
+  reset's ``core_clk`` synchronizer. The read side of each output FIFO sees its
+  own resets (word and core) through a two-flop synchronizer in ``word_clk``,
+  which feeds its flush request logic. The register slave sees both domain
+  resets in ``hclk`` in the same way.
+* A low pulse of any width on ``core_rst_n`` or ``word_rst_n`` is a full reset
+  of its domains.
 * ``hresetn`` is synchronous to ``hclk``, as AMBA defines it, and resets the
   ``hclk`` domain directly.
 * Under ``test_mode`` each reset synchronizer passes its port straight through,
@@ -92,7 +108,14 @@ Ports
 The port list is given in the interface document. The matrix bus is
 registered at the port. Where the block sends data (output lanes, AHB read
 data), the partner's acceptance acts in the cycle it arrives. Outputs come from
-registers through one buffer.
+registers through one buffer, with two exceptions. ``mx_ready`` is the AND of
+its output register and the output of a ``core_clk`` reset synchronizer of
+its own, because the domain's reset net, which reaches every register of the
+domain, is too slow for the port's output budget. Each bit of ``ol_valid`` is the AND of its output register and the read side's
+reset, which is the AND of the ``word_clk`` synchronizer outputs of
+``core_rst_n`` and ``word_rst_n``. Each of these outputs therefore falls
+asynchronously with its reset port and is low at every clock edge at which its
+domain is in reset. No transfer at such an edge is taken or counted.
 
 Data formats
 ------------
@@ -194,11 +217,12 @@ Part cap
 ~~~~~~~~
 
 A part holds at most 960 frames. The packer counts the frames of the current
-part, the one being filled included. Let c(k) be that count after record k of
-the part (the tag counts with the first record). Record k+1 is dropped when
-c(k-1) is at least 957, so the decision uses a flag that was registered one
-record earlier and stays out of the pointer loop, and it does not depend on the
-cycles between records. Every further record of the event on that lane is
+part that hold at least one bit, the one being filled included. When a record
+ends exactly at the end of a frame, the next frame, still empty, is not
+counted. Let c(k) be that count after record k of the part (the tag counts
+with the first record). Record k+1 is dropped when c(k-1) is at least 957, so
+the decision uses a flag that was registered one record earlier and stays out
+of the pointer loop, and it does not depend on the cycles between records. Every further record of the event on that lane is
 dropped too and counted, and the lane's sticky cap flag is set by the first
 drop. A record adds at most two frames, so c(k-1) at most 956 gives c(k) at
 most 958 and c(k+1) at most 960, and the padding adds no frame. The tag and
@@ -240,49 +264,56 @@ The bench measures both rates:
   first core offered until ``mx_ready`` first falls. Goal at least 1.0.
 * ``FIGURE drain_bits_per_word_cycle``: bits delivered per word cycle, from the
   first word cycle in which all four lanes are valid to the last such cycle,
-  with the receivers always ready. Goal at least 256.
+  while complete events wait beyond the output FIFOs, with the receivers
+  always ready. Goal at least 256.
 
 Resets of one domain alone
 --------------------------
 
 ``core_rst_n``
-   The core domain restarts empty and every buffered event is lost. The FIFO
-   read sides are emptied through the core reset synchronized into
-   ``word_clk``, so ``ol_valid`` falls. ``mx_ready`` is low during the reset and
-   rises in the second core cycle after the synchronizer releases. After the
-   reset the intake accepts and discards cores until one arrives with
-   ``mx_first`` set, so the rest of an event cut by the reset is discarded and
-   never reaches the output. Counters of the core domain read zero.
+   The core domain restarts empty and every buffered event is lost.
+   ``mx_ready`` falls with ``core_rst_n`` and rises in the second core cycle
+   after the synchronizer releases. The FIFOs are emptied, and their read sides
+   are reset through the core reset synchronized into ``word_clk``, so
+   ``ol_valid`` falls with ``core_rst_n`` as well. After the reset the intake
+   accepts and discards cores until one arrives with ``mx_first`` set, so the
+   rest of an event cut by the reset is discarded and never reaches the output.
+   The builder starts with a flush (see Stream builder) and issues nothing
+   before it. Counters of the core domain read zero, and ``FRAMES0`` to
+   ``FRAMES3`` keep their counts.
 
 ``word_rst_n``
-   The output registers are cleared and ``ol_valid`` is low. The FIFO read
-   pointers are not reset, so that they count the frames actually delivered.
-   The core domain sees the reset through its own synchronizer. It stops
-   issuing reads, waits for the read pipeline to drain and the read pointers to
-   settle, and then discards every event with a frame that was issued but not
-   delivered. It counts these events in ``DISCARDED``, frees their parts, moves
-   each FIFO write pointer back to its read pointer, which empties the FIFOs,
-   and toggles a flush flag towards ``word_clk``. The read side, once out of
-   reset, waits for the toggle before it reads the FIFOs. Output resumes with
-   the next whole event, from its lane 0 part, on output lane 0 (stream frame
-   0). The core domain holds new reads until its synchronized copy of the reset
-   has ended. Events delivered whole before the reset are not counted, so the
-   counter equals the number of events that were accepted and are missing from
-   the output.
+   The output registers are cleared and ``ol_valid`` falls with
+   ``word_rst_n``. ``FRAMES0`` to ``FRAMES3`` read zero. The FIFO read pointers
+   are not reset, so that they count the frames actually delivered. The core
+   domain sees the reset through its own synchronizers and flushes the output
+   (see Stream builder). It stops issuing reads, discards every event with a
+   frame that was issued but not delivered, counts these events in
+   ``DISCARDED``, and empties the FIFOs by moving each write pointer back to
+   its read pointer. Each FIFO read side, once out of reset, asks for this
+   flush and reads again only after it. Output resumes with the next whole
+   event, from its lane 0 part, on output lane 0 (stream frame 0). Events
+   delivered whole before the reset are not counted, so the counter equals the
+   number of events that were accepted and are missing from the output.
 
 ``hresetn``
    ``CTRL`` and the AHB-Lite slave return to their reset values and the data
    path runs on. An AHB transfer in the first cycle after ``hresetn`` rises is
-   taken normally.
+   taken normally. A clearing write whose wait ``hresetn`` cuts may or may not
+   clear its register.
+
+Word and core resets may come at any spacing and in any order. Each FIFO read
+side resumes only after a flush that follows its latest reset, and output
+resumes with the next whole event, from its lane 0 part, on output lane 0.
 
 A read of a core-domain or word-domain register while that domain is in reset
 returns the reset value (0) without wait states, and a read already waiting on
 a domain that enters reset completes at once with that value. The same holds
-for a clearing write. The hclk domain learns of the other resets through
-synchronizers, so "in reset" means from two or three ``hclk`` cycles after the
-reset port falls until four ``hclk`` cycles after it rises. A clearing write
-taken in the cycles before ``hclk`` sees a reset may take effect after that
-reset ends.
+for a clearing write, and it clears nothing. The hclk domain learns of the
+other resets through synchronizers, so "in reset" means from two or three
+``hclk`` cycles after the reset port falls until four ``hclk`` cycles after it
+rises. A clearing write taken in the cycles before ``hclk`` sees a reset is the
+exception, because it may take effect after that reset ends.
 
 Microarchitecture
 -----------------
@@ -293,17 +324,17 @@ One module per file. The top ``hmc`` holds one ``hmc_intake``, four each of
 wrappers ``hmc_sram_256x64``, ``hmc_sram_64x28``, ``hmc_clock_gate``,
 ``hmc_sync`` and ``hmc_reset_sync`` hold the macros, ICG cells and
 synchronizer flops. Every unit in ``core_clk`` uses the synchronized core reset
-``core_rst_n_sync`` (active low, synchronous use).
+``core_rst_n_core`` (active low, synchronous use).
 
 Intake
 ~~~~~~
 
 The port register stage captures ``mx_valid & mx_ready``, ``mx_hitmap``,
 ``mx_tot``, ``mx_addr``, ``mx_tag``, ``mx_first`` and ``mx_last`` every cycle.
-``mx_ready`` is a register. No stage after the port registers can stall (the
-encoders and packers take one quarter per lane per cycle, and the thresholds
-below reserve room for every core in flight), so the intake needs no skid
-buffer.
+``mx_ready`` comes from a register, gated by the core reset (see Ports). No
+stage after the port registers can stall (the encoders and packers take one
+quarter per lane per cycle, and the thresholds below reserve room for every
+core in flight), so the intake needs no skid buffer.
 
 ``mx_ready`` is registered as high when all of the following hold in the
 cycle before:
@@ -319,7 +350,8 @@ Dispatch stage. A registered core is dropped if the intake is discarding after
 a core reset: the intake discards from reset until a core with ``mx_first``
 set, which is taken. Otherwise the non-empty quarters go, in quarter order, to
 lanes ``(pointer + k) mod 4``, where k counts the non-empty quarters before
-them, and the lane pointer then advances by their number. The event tag is
+them, and the lane pointer then advances by their number. The lane pointer is
+0 after a core reset and runs on from event to event. The event tag is
 taken from the first core of the event (the first core after reset or after a
 core with ``mx_last``) and sent with every quarter and end token of the event.
 A core with ``mx_last`` sends an end token with the tag to all four lanes in
@@ -383,7 +415,9 @@ part, keeps the near-limit flag of the part cap and advances the lane's
 allocation pointer by the frames completed. Stage 3 shifts the chunk by the
 registered pointer into a 189-bit window (three payloads) that already holds
 the partial frame, emits the completed frames with their new-stream bits and
-fills the rest of a padded frame with ones.
+fills the rest of a padded frame with ones. The chunk and window data
+registers are cleared in reset, so that a record in flight when a short reset
+pulse falls never reaches a later frame.
 
 Packer to event buffer, per lane:
 
@@ -527,32 +561,51 @@ Once the last frames of an event are in the lane slot registers (edge 3), the
 builder releases the four parts' frames and signals the intake that one event
 is freed.
 
-Word reset in the core domain. The builder keeps a queue of up to 16 events
-that have finished issuing, each with the four FIFO write pointers after its
-last frame. Event e is delivered on output lane i once ``(read_i - end_i) mod
-16 < 8`` has been seen, with 4-bit pointers. The test is latched for every
-entry and lane in every cycle, because a fast lane can run eight frames past
-an event while a slow lane still holds it. The head entry leaves the queue once
-it is delivered on all four lanes. At most nine events can be undelivered, so
-the queue never fills. When the synchronized word reset is seen, the builder
-stops issuing, waits eight cycles for the read pipeline to drain and the read
-pointers to settle, and counts the queued undelivered events and the current
-event if it has issued a frame. It frees that current event (a current event
-that has issued nothing is kept and sent whole later), moves each write pointer
-back to its read pointer, clears the queue, sets the stripe pointer to 0,
-toggles the flush flag, and resumes once the synchronized reset has ended. The
-FIFO read sides wait for a flush toggle after any reset of theirs, so the
-builder also runs the flush once after each core reset.
+Flush after a reset. The builder keeps a queue of up to 16 events that have
+finished issuing, each with the four FIFO write pointers after its last frame.
+Event e is delivered on output lane i once ``(read_i - end_i) mod 16 < 8`` has
+been seen, with 4-bit pointers. The test is latched for every entry and lane in
+every cycle, because a fast lane can run eight frames past an event while a
+slow lane still holds it. The head entry leaves the queue once it is delivered
+on all four lanes. At most nine events can be undelivered, so the queue never
+fills.
+
+The builder stops issuing when its synchronized copy of the word reset is high
+or when any FIFO read side requests a flush. It waits eight cycles for the read
+pipeline to drain and the read pointers to settle, empties the queue while it
+counts the undelivered events in ``DISCARDED``, and then waits until all four
+read sides request. Then, in one cycle, it frees the current event if that
+event has issued a frame and counts it in ``DISCARDED`` (a current event that has
+issued nothing is kept and sent whole later), moves each FIFO write pointer
+back to its read pointer, sets the stripe pointer to 0 and raises the
+acknowledge. It holds the acknowledge until every request has fallen and its
+copy of the word reset is low, and then resumes issuing. After a core reset the
+builder starts by draining, so it issues nothing before the first flush.
 
 Output FIFO
 ~~~~~~~~~~~
 
 Eight 64-bit entries per output lane in flops written on ``core_clk``, with
 4-bit Gray pointers through two-flop synchronizers. The read side holds the
-head frame in the output register that drives ``ol_data``: ``ol_valid`` is
-high while the register holds a frame, and a transfer (``ol_valid`` and
-``ol_ready`` high at a ``word_clk`` edge) advances the read pointer and loads
-the next frame in the same edge. The read pointer counts delivered frames.
+head frame in the output register that drives ``ol_data``. ``ol_valid`` is high
+while the register holds a frame and the read side is out of reset, and a
+transfer (``ol_valid`` and ``ol_ready`` high at a ``word_clk`` edge) advances
+the read pointer and loads the next frame in the same edge. The read pointer
+counts delivered frames and is reset by the core reset alone. It is held in
+Gray code alone, so a transfer that a reset cuts at an edge changes one bit of
+it or none. ``FRAMES0`` to ``FRAMES3`` count a registered copy of each
+transfer, so a count rises one word cycle after its frame left.
+
+After any reset of the read side (word or core reset) the read side needs a
+flush, and it asks the builder for it with a four-phase request and
+acknowledge handshake. Once its synchronized reset has ended and the
+synchronized acknowledge is low, it raises its request. When it sees the
+acknowledge high it drops the request and, if no reset came since it raised
+the request, resumes reading two word cycles later. The extra cycle lets the
+write pointer, which moved with the acknowledge, pass its synchronizer. If a
+reset came in between, the read side waits for the acknowledge to fall and
+asks again. Until it resumes, ``ol_valid`` stays low. Only the core reset
+clears this logic.
 
 Registers
 ~~~~~~~~~
@@ -565,55 +618,54 @@ four-phase request and acknowledge handshake from ``hclk``, with wait states.
 Revisions
 ~~~~~~~~~
 
-The block has two revisions on the same base layers. The low byte of ``ID``
-gives the revision.
+The block has three revisions. The low byte of ``ID`` gives the revision, so
+that software can tell them apart. The design that this repository builds is
+B0, and A0 and A1 are earlier revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ``ID``
-     - Release
      - Layers
      - Register slave
    * - A0
      - 0x484D4301
-     - 1.1 (with its late-kit change)
      - every layer
      - a write of ``CTRL`` of any size and offset writes ``enable`` from ``hwdata[0]``
    * - A1
      - 0x484D4302
-     - 1.2
      - metal and via layers only, on A0's base layers
      - ``CTRL`` is written only by a write transfer that includes byte lane 0
+   * - B0
+     - 0x484D4303
+     - every layer
+     - as A1
+
+B0 has A1's register slave and the reset behaviour that this specification
+describes (Clocks and resets, Ports, Resets of one domain alone).
 
 On the 32-bit little-endian AHB-Lite bus a legal transfer includes byte lane 0
 exactly when ``haddr[1:0]`` is 0: a byte at offset 0, a halfword at offset 0,
-or a word. In A1 the write strobe of ``CTRL`` therefore gains the term
+or a word. In A1 and B0 the write strobe of ``CTRL`` therefore gains the term
 ``haddr[1:0] == 0``, taken in the address phase with the rest of the decode.
 In A0 a byte or halfword write to offsets 1 to 3 writes ``enable`` from
 ``hwdata[0]``, a lane that AHB-Lite leaves undefined for such a transfer, so a
-narrow write to another byte of the word can stop the intake. A1 ignores such
-a write. Reads are unchanged in both revisions: a read of ``CTRL`` in the
-cycle after a write that included lane 0 returns the written bit, forwarded
-from ``hwdata``, and in the cycle after a write that did not include lane 0 it
-returns the held ``enable``. A write to an RC register clears it, whatever its
-size and offset, and ``hsize`` stays unread, in both revisions. Everything
-outside the register slave is the same in both.
-
-A1's RTL and bench are kept as one patch of ``rtl/`` and ``tb/`` in
-``eco/a1/``, which make applies to copies in the build folder. ``rtl/`` and
-``tb/`` stay A0's, so that both revisions build from one checkout. A1's
-layout is a metal-only change of A0's final database that uses the spare
-cells (see Floorplan, Revision A1 wiring).
+narrow write to another byte of the word can stop the intake. A1 and B0 ignore
+such a write. The read path is the same in every revision. A read of ``CTRL``
+in the cycle after a write that wrote ``enable`` returns the written bit,
+forwarded from ``hwdata``, and otherwise returns the held ``enable``. In A1
+and B0 a write that did not include lane 0 writes nothing. A write to an RC
+register clears it, whatever its size and offset, and ``hsize`` stays unread.
+A0 and A1 differ only in the register slave.
 
 Sizes and margins
 -----------------
 
 Size. The block was planned at about 50,000 cells. The frozen RTL synthesizes
-to 62,608 cells with four lanes and 20 macros (run 001), and the routed netlist
-holds 80,618 (run 007, taps and fill left out) after scan, the clock trees and
-timing repair. The difference from the plan lies in storage held in flops.
+to 62,608 cells with four lanes and 20 macros (run 001), and the
+routed netlist holds 80,618 (run 007, taps and fill left out)
+after scan, the clock trees and timing repair. The difference from the plan lies in storage held in flops.
 Each lane's event buffer, with its write queues, prefetch queue and index write
 buffer, takes about 6,100 cells, and each output FIFO about 1,700, so the four
 lanes' buffers and FIFOs make up about 31,000 cells. The plan put them lower
@@ -745,8 +797,8 @@ each lane's central channel, which the lane's read buses use, all widened by
 1 um. Registers in the macro band (in the channels and between the bank rows)
 are up to about 70 um from a group, because no group fits there.
 
-In run 026 this gave 73 groups, 1,679 cells and 193.7 um2, which is 1.8% of
-the 10,793 um2 of logic cells after global placement. That is at the upper end
+In run 026 this gave 73 groups, 1,679 cells and 193.7 um2,
+which is 1.8% of the 10,793 um2 of logic cells after global placement. That is at the upper end
 of the usual 1% to 2% of the standard-cell area, because a short reach in
 every unit takes more groups than the area alone would.
 
@@ -770,54 +822,6 @@ of each unit outside the macro band within 30 um of a group after
 legalization, and none on a scan chain. The late-kit ECO leaves every spare
 as it is, and ``make eco-count`` fails if it moves, resizes, removes or
 reconnects one.
-
-Revision A1 wiring
-~~~~~~~~~~~~~~~~~~
-
-Revision A1 is made on A0's final database, the late-kit ECO of release 1.1,
-by ``make a1`` (``eco/a1/a1.tcl``). The stage first compares that database
-with a digest of release 1.1's layout (``eco/a1/a0_layout.digest``: every
-cell's name, master, place, orientation and status, fill included, and every
-shape on V4 to M9) and stops on any difference. It then joins the pins that
-``eco/a1/patch.txt`` lists, destroys the wires of every net whose pins
-changed, and routes those nets alone on M2 to M4 while every other wire is
-held in place. No cell is placed, moved, resized, added or removed.
-
-The patch uses six spares of group 72, the only ``hclk`` group, which lies
-about 15 um from the register slave and from the left edge, where the AHB
-pins are.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Inputs
-     - Output drives
-   * - ``spare_72_bufx2_108``
-     - ``haddr[0]``
-     - ``a1_haddr_0``
-   * - ``spare_72_bufx2_109``
-     - ``haddr[1]``
-     - ``a1_haddr_1``
-   * - ``spare_72_nor2x1_006``
-     - ``a1_haddr_0``, ``a1_haddr_1``
-     - ``a1_lane_0``, high for a transfer that includes byte lane 0
-   * - ``spare_72_and2x2_007``
-     - A0's next state of ``ctrl_write``, ``a1_lane_0``
-     - the D input of ``regs.ctrl_write_reg``
-   * - ``spare_72_ao22x1_003`` (B1 and B2 on the tie)
-     - the B input of ``hrdata[0]``'s OA211 in A0, the OR3 that is low while ``ID`` is loaded
-     - that B input in A1, so bit 0 of ``ID`` reads 0
-   * - ``spare_72_or2x2_008``
-     - the B input of ``hrdata[1]``'s OA211 in A0, the NAND2 that is high while ``ID`` is loaded or ``hrdata`` holds
-     - that B input in A1, so bit 1 of ``ID`` reads 1
-
-The ``ID`` change takes only the two bits whose value changes, because
-``hrdata`` loads ``own_data`` while ``hreadyout`` is high, and A0's netlist
-already has a net that is low exactly when ``ID`` is loaded. While
-``hrdata`` holds, the OA211 of bit 1 gives the held bit whatever its B input
-is, so the OR2 changes bit 1 only when ``ID`` is loaded.
-
 
 Power
 -----
@@ -851,7 +855,7 @@ while the macro is disabled.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``df02496``, the last commit that changed
-``rtl/``. From freeze on, CI runs the sign-off command's coverage check beside
+The RTL is frozen as of commit ``df02496``, the last commit
+that changed ``rtl/``. From freeze on, CI runs the sign-off command's coverage check beside
 the bench and mutants. An RTL change after freeze needs a reason from a
 report, a review or a failing test, and that reason is recorded in ``runs/``.

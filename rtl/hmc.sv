@@ -45,6 +45,7 @@ module hmc #(
 
   // Reset synchronizers
   logic core_rst_n_core;
+  logic ready_rst_n_core;
   logic word_rst_n_core;
   logic word_rst_n_word;
   logic core_rst_n_word;
@@ -52,11 +53,22 @@ module hmc #(
   logic word_rst_n_hclk;
 
   hmc_reset_sync core_reset_core (.clk(core_clk), .rst_n(core_rst_n), .test_mode(test_mode), .rst_n_sync(core_rst_n_core));
+  hmc_reset_sync core_reset_ready (.clk(core_clk), .rst_n(core_rst_n), .test_mode(test_mode), .rst_n_sync(ready_rst_n_core));
   hmc_reset_sync word_reset_core (.clk(core_clk), .rst_n(word_rst_n), .test_mode(test_mode), .rst_n_sync(word_rst_n_core));
   hmc_reset_sync word_reset_word (.clk(word_clk), .rst_n(word_rst_n), .test_mode(test_mode), .rst_n_sync(word_rst_n_word));
   hmc_reset_sync core_reset_word (.clk(word_clk), .rst_n(core_rst_n), .test_mode(test_mode), .rst_n_sync(core_rst_n_word));
   hmc_reset_sync core_reset_hclk (.clk(hclk), .rst_n(core_rst_n), .test_mode(test_mode), .rst_n_sync(core_rst_n_hclk));
   hmc_reset_sync word_reset_hclk (.clk(hclk), .rst_n(word_rst_n), .test_mode(test_mode), .rst_n_sync(word_rst_n_hclk));
+
+  // Copies with synchronous assertion, for logic that the reset does not clear
+  logic word_reset_seen_core;
+  logic read_rst_n_word;
+  logic read_reset_seen_word;
+
+  assign read_rst_n_word = word_rst_n_word & core_rst_n_word;
+
+  hmc_sync word_reset_copy (.clk(core_clk), .d(~word_rst_n_core), .q(word_reset_seen_core));
+  hmc_sync read_reset_copy (.clk(word_clk), .d(~read_rst_n_word), .q(read_reset_seen_word));
 
   // Intake enable from CTRL
   logic enable_hclk;
@@ -83,6 +95,7 @@ module hmc #(
   hmc_intake #(.LANES(LANES)) intake (
     .clk               (core_clk),
     .rst_n             (core_rst_n_core),
+    .ready_rst_n       (ready_rst_n_core),
     .scan_en           (scan_en),
     .mx_valid          (mx_valid),
     .mx_ready          (mx_ready),
@@ -210,6 +223,8 @@ module hmc #(
   logic [3:0][63:0] fifo_data;
   logic [3:0][3:0]  fifo_read_pointer;
   logic             fifo_rewind;
+  logic [3:0]       flush_requested;
+  logic             flush_acknowledge;
   logic             event_discarded;
 
   hmc_stream_builder #(.LANES(LANES)) builder (
@@ -232,7 +247,9 @@ module hmc #(
     .fifo_data         (fifo_data),
     .fifo_read_pointer (fifo_read_pointer),
     .fifo_rewind       (fifo_rewind),
-    .word_reset        (~word_rst_n_core),
+    .flush_requested   (flush_requested),
+    .flush_acknowledge (flush_acknowledge),
+    .word_reset        (word_reset_seen_core),
     .event_discarded   (event_discarded)
   );
 
@@ -241,20 +258,23 @@ module hmc #(
 
   for (genvar out = 0; out < 4; out++) begin : outputs
     hmc_async_fifo fifo (
-      .write_clk     (core_clk),
-      .write_rst_n   (core_rst_n_core),
-      .write         (fifo_write[out]),
-      .write_data    (fifo_data[out]),
-      .rewind        (fifo_rewind),
-      .read_pointer  (fifo_read_pointer[out]),
-      .read_clk      (word_clk),
-      .read_rst_n    (word_rst_n_word & core_rst_n_word),
-      .pointer_rst_n (core_rst_n_word),
-      .scan_en       (scan_en),
-      .out_valid     (ol_valid[out]),
-      .out_data      (ol_data[64*out +: 64]),
-      .out_ready     (ol_ready[out]),
-      .frame_sent    (frame_sent[out])
+      .write_clk         (core_clk),
+      .write_rst_n       (core_rst_n_core),
+      .write             (fifo_write[out]),
+      .write_data        (fifo_data[out]),
+      .rewind            (fifo_rewind),
+      .flush_acknowledge (flush_acknowledge),
+      .flush_requested   (flush_requested[out]),
+      .read_pointer      (fifo_read_pointer[out]),
+      .read_clk          (word_clk),
+      .read_rst_n        (read_rst_n_word),
+      .pointer_rst_n     (core_rst_n_word),
+      .read_reset_seen   (read_reset_seen_word),
+      .scan_en           (scan_en),
+      .out_valid         (ol_valid[out]),
+      .out_data          (ol_data[64*out +: 64]),
+      .out_ready         (ol_ready[out]),
+      .frame_sent        (frame_sent[out])
     );
   end
 

@@ -6,11 +6,14 @@ module hmc_async_fifo (
   input  logic        write,
   input  logic [63:0] write_data,
   input  logic        rewind,
+  input  logic        flush_acknowledge,
+  output logic        flush_requested,
   output logic [3:0]  read_pointer,
 
   input  logic        read_clk,
   input  logic        read_rst_n,
   input  logic        pointer_rst_n,
+  input  logic        read_reset_seen,
   input  logic        scan_en,
   output logic        out_valid,
   output logic [63:0] out_data,
@@ -34,12 +37,12 @@ module hmc_async_fifo (
 
   logic [3:0] write_count;
   logic [3:0] write_gray;
-  logic       flush_flag;
   logic [3:0] read_count;
   logic [3:0] read_gray;
   logic [3:0] read_gray_sync;
   logic [3:0] write_gray_sync;
-  logic       flush_sync;
+  logic       acknowledge_sync;
+  logic       flush_request;
 
   // Synchronize the read pointer
   hmc_sync #(.WIDTH(4)) read_sync (
@@ -58,11 +61,9 @@ module hmc_async_fifo (
     if (!write_rst_n) begin
       write_count <= '0;
       write_gray <= '0;
-      flush_flag <= 1'b0;
     end else if (rewind) begin
       write_count <= read_pointer;
       write_gray <= to_gray(read_pointer);
-      flush_flag <= ~flush_flag;
     end else if (write) begin
       write_count <= write_count + 4'd1;
       write_gray <= to_gray(write_count + 4'd1);
@@ -93,57 +94,68 @@ module hmc_async_fifo (
     assign entry[index] = stored;
   end
 
-  // Synchronize the write pointer and flush flag
-  hmc_sync #(.WIDTH(5)) write_sync (
-    .clk (read_clk),
-    .d   ({flush_flag, write_gray}),
-    .q   ({flush_sync, write_gray_sync})
+  // Synchronize the flush request
+  hmc_sync request_sync (
+    .clk (write_clk),
+    .d   (flush_request),
+    .q   (flush_requested)
   );
 
-  // Hold off reads after a reset until the write side has rewound. The wait
-  // ends one cycle after the toggle is seen, when the write pointer that
-  // changed with it has passed its synchronizer as well.
-  logic flush_copy;
-  logic flush_wait;
-  logic flush_seen;
+  // Synchronize the write pointer with the flush acknowledge, which the
+  // builder raises in the cycle of the rewind
+  hmc_sync #(.WIDTH(5)) write_sync (
+    .clk (read_clk),
+    .d   ({flush_acknowledge, write_gray}),
+    .q   ({acknowledge_sync, write_gray_sync})
+  );
 
-  assign flush_seen = flush_sync ^ flush_copy;
+  // Ask for a flush after every reset of the read side, and read again only
+  // after a flush that answers a request raised since the latest reset. This
+  // logic is cleared by the core reset alone, so it sees the word reset only
+  // through read_reset_seen, whose assertion is synchronous to read_clk.
+  logic flush_need;
+  logic flush_raise;
+  logic flush_answered;
+  logic flush_wait;
+
+  assign flush_raise = flush_need & ~read_reset_seen & ~flush_request & ~acknowledge_sync;
 
   always_ff @(posedge read_clk) begin
     if (!pointer_rst_n) begin
-      flush_copy <= 1'b0;
-    end else if (read_rst_n && flush_seen) begin
-      flush_copy <= flush_sync;
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
+      flush_need <= 1'b1;
+      flush_request <= 1'b0;
+      flush_answered <= 1'b0;
       flush_wait <= 1'b1;
-    end else if (flush_seen) begin
-      flush_wait <= 1'b0;
+    end else begin
+      flush_need <= read_reset_seen | (flush_need & ~flush_raise);
+      flush_request <= flush_raise | (flush_request & ~acknowledge_sync);
+      flush_answered <= flush_request & acknowledge_sync & ~flush_need & ~read_reset_seen;
+      flush_wait <= read_reset_seen | flush_need | (flush_wait & ~flush_answered);
     end
   end
 
-  // The read pointer is reset by the core reset only. It keeps counting
-  // delivered frames through a word reset, so that the write side can
-  // rewind to it and the core domain can tell which events were lost.
+  // Hold the read pointer in Gray code alone. The read reset cuts a transfer
+  // asynchronously, and a Gray step changes one bit, so a transfer cut at an
+  // edge moves the pointer by one frame or not at all. The pointer is reset by
+  // the core reset only and keeps counting delivered frames through a word
+  // reset, so that the write side can rewind to it.
+  logic       valid_held;
   logic       transfer;
   logic [3:0] read_next;
   logic       frame_ready;
   logic       head_load;
 
+  assign read_count = from_gray(read_gray);
+  assign out_valid = valid_held & read_rst_n;
   assign transfer = out_valid & out_ready;
   assign read_next = read_count + {3'b000, transfer};
   assign frame_ready = ~flush_wait & (from_gray(write_gray_sync) != read_next);
-  assign head_load = transfer | ~out_valid;
+  assign head_load = transfer | ~valid_held;
 
   always_ff @(posedge read_clk) begin
     if (!pointer_rst_n) begin
-      read_count <= '0;
       read_gray <= '0;
     end else if (transfer) begin
-      read_count <= read_next;
       read_gray <= to_gray(read_next);
     end
   end
@@ -151,16 +163,20 @@ module hmc_async_fifo (
   // Load the output register
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
-      out_valid <= 1'b0;
+      valid_held <= 1'b0;
       out_data <= '0;
     end else if (head_load) begin
-      out_valid <= frame_ready;
+      valid_held <= frame_ready;
       if (frame_ready) begin
         out_data <= entry[read_next[2:0]];
       end
     end
   end
 
-  assign frame_sent = transfer;
+  // Count delivered frames from a registered copy of the transfer, which
+  // settles a transfer cut by the read reset before the frame counter sees it
+  always_ff @(posedge read_clk) begin
+    frame_sent <= transfer;
+  end
 
 endmodule

@@ -5,6 +5,7 @@ module hmc_intake #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    ready_rst_n,
   input  logic                    scan_en,
 
   input  logic                    mx_valid,
@@ -87,13 +88,20 @@ module hmc_intake #(
     end
   end
 
+  // Drop ready with the reset port, ahead of the first reset edge. The gate
+  // takes a reset synchronizer of its own, because the domain's reset net
+  // is too slow for the port's output budget.
+  logic ready_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mx_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
-      mx_ready <= enable & lanes_have_room & (outstanding < 7'd56);
+      ready_held <= enable & lanes_have_room & (outstanding < 7'd56);
     end
   end
+
+  assign mx_ready = ready_held & ready_rst_n;
 
   // Discard and event tracking
   logic discarding;

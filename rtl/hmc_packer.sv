@@ -92,9 +92,19 @@ module hmc_packer (
     end
   end
 
+  // Clear the chunk in reset, because stage 3 ORs it into the partial frame
+  // whatever its valid. A reset pulse between two edges gives only the two
+  // edges of the synchronizer, too few to flush it with empty records.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_data <= '0;
+    end else begin
+      chunk_data <= chunk_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     chunk_event <= record_tag;
-    chunk_data <= chunk_next;
   end
 
   // Stage 2: pointer loop, part count and allocation
@@ -229,15 +239,16 @@ module hmc_packer (
       window_end <= 1'b0;
       emit_count <= 2'd0;
       emit_dropped <= 1'b0;
+      window_chunk <= '0;
     end else begin
       window_end <= chunk_end;
       emit_count <= frames_done;
       emit_dropped <= drop;
+      window_chunk <= drop ? '0 : chunk_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    window_chunk <= drop ? '0 : chunk_data;
     window_shift <= pointer;
     window_keep <= frames_done;
     pad_from <= drop ? 8'(pointer) : sum_whole;

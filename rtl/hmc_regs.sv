@@ -34,7 +34,8 @@ module hmc_regs (
   input  logic [3:0]       frame_sent
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h484D4301;
+  // Revision B0: the low byte of ID is the revision
+  localparam logic [31:0] ID_VALUE = 32'h484D4303;
 
   assign hresp = 1'b0;
 
@@ -120,7 +121,8 @@ module hmc_regs (
       hrdata <= '0;
       issued <= 1'b0;
     end else begin
-      ctrl_write <= take & hwrite & select_ctrl;
+      // CTRL is written only by a transfer that includes byte lane 0
+      ctrl_write <= take & hwrite & select_ctrl & (haddr[1:0] == 2'b00);
 
       if (ctrl_write) begin
         enable <= hwdata[0];

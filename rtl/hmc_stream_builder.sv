@@ -26,6 +26,8 @@ module hmc_stream_builder #(
   output logic [3:0][63:0]            fifo_data,
   input  logic [3:0][3:0]             fifo_read_pointer,
   output logic                        fifo_rewind,
+  input  logic [3:0]                  flush_requested,
+  output logic                        flush_acknowledge,
 
   input  logic                        word_reset,
   output logic                        event_discarded
@@ -37,8 +39,9 @@ module hmc_stream_builder #(
     RUN,
     DRAIN,
     COUNT,
+    READY,
     FLUSH,
-    HOLD
+    RELEASE
   } flush_phase_t;
 
   // Clamp a frame count to four, as a thermometer
@@ -95,6 +98,7 @@ module hmc_stream_builder #(
   logic [3:0][3:0]             issue_pointer;
 
   flush_phase_t                phase;
+  logic                        running;
   logic [2:0]                  drain_timer;
   logic                        flush_step;
   logic                        discard;
@@ -262,7 +266,7 @@ module hmc_stream_builder #(
   end
 
   assign bank_busy = |(plan_enable & bank_full);
-  assign issue = plan_valid & (phase == RUN) & ~word_reset & (&credit) & ~bank_busy;
+  assign issue = plan_valid & running & ~word_reset & (&credit) & ~bank_busy;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : requests
     for (genvar bank = 0; bank < 4; bank++) begin : banks
@@ -388,10 +392,11 @@ module hmc_stream_builder #(
     end
   end
 
-  // Flush after every word reset and once after a core reset, because the
-  // FIFO read sides wait for a flush after any of their resets. The eight
-  // drain cycles cover the last read in flight and the settling of the
-  // synchronized read pointers.
+  // Flush when the word reset is seen or a FIFO read side asks, and answer
+  // the read sides only once all four ask. Each read side asks after every
+  // reset of its own and reads again only after the answer, so no flush is
+  // taken for one that came before its latest reset. The eight drain cycles
+  // cover the last read in flight and the settling of the read pointers.
   assign flush_step = phase == FLUSH;
   assign fifo_rewind = flush_step;
 
@@ -404,16 +409,21 @@ module hmc_stream_builder #(
     end
   end
 
-  // Step through the flush
+  // Step through the flush, starting with one after a core reset. The
+  // running flag copies phase RUN, which keeps the phase decode off the
+  // issue path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= DRAIN;
+      running <= 1'b0;
       drain_timer <= 3'd7;
+      flush_acknowledge <= 1'b0;
     end else begin
       case (phase)
         RUN: begin
-          if (word_reset) begin
+          if (word_reset || (|flush_requested)) begin
             phase <= DRAIN;
+            running <= 1'b0;
             drain_timer <= 3'd7;
           end
         end
@@ -425,15 +435,23 @@ module hmc_stream_builder #(
         end
         COUNT: begin
           if (done_empty) begin
+            phase <= READY;
+          end
+        end
+        READY: begin
+          if (&flush_requested) begin
             phase <= FLUSH;
           end
         end
         FLUSH: begin
-          phase <= HOLD;
+          phase <= RELEASE;
+          flush_acknowledge <= 1'b1;
         end
         default: begin
-          if (!word_reset) begin
+          if (!word_reset && !(|flush_requested)) begin
             phase <= RUN;
+            running <= 1'b1;
+            flush_acknowledge <= 1'b0;
           end
         end
       endcase

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Release build and sign-off of hmc (make signoff)
 #
-# Builds revision A0 (the frozen design and its late-kit ECO) and revision
-# A1 on the ECO, runs the own checks and views, and signs off all three.
-# The ECO and A1 are built alone once the frozen design is, and the three
-# sign-off runs follow one after the other, each beside its design's own
-# checks and views, because none of these fits the memory beside another.
+# Builds the frozen design and its late-kit ECO, runs the own checks and
+# views, and signs off both. The ECO is built alone once the frozen design
+# is, and the two sign-off runs follow one after the other, each beside its
+# design's own checks and views, because none of these fits the memory
+# beside another.
 # Every step runs, and the script fails at the end if any step failed or a
 # verdict is not SIGNOFF PASS.
 # MAKE and SIGNOFF name the commands, so that a test can stand stubs in.
@@ -21,7 +21,6 @@ build=${BUILD_DIR:-build/hmc}
 logs=$build/logs
 frozen_jobs=${SIGNOFF_FROZEN_JOBS:-8}
 eco_jobs=${SIGNOFF_ECO_JOBS:-7}
-a1_jobs=${SIGNOFF_A1_JOBS:-7}
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -95,24 +94,15 @@ if ! "$make" --no-print-directory final; then
 fi
 
 # Build the ECO alone: its route check took up to 28.6 GB, and the kernel
-# stopped it beside the frozen sign-off run (run 024). A1 is built on the
-# ECO's final database, once the ECO has passed its count.
+# stopped it beside the frozen sign-off run (run 024)
 eco_built=0
-a1_built=0
 if build_steps latekit eco eco-count; then
   eco_built=1
-  if build_steps a1-sources a1-synth a1 a1-count; then
-    a1_built=1
-  fi
-else
-  failed="$failed a1-sources a1-synth a1 a1-count"
 fi
 
 sign_beside 1 frozen signoff/hmc.toml "$frozen_jobs" bumps scan-sim xcheck xcheck-netlist views
 sign_beside "$eco_built" eco signoff/hmc_eco.toml "$eco_jobs" eco-scan-sim eco-xcheck-netlist eco-views \
   -- -D "eco=$build/eco" -D "latekit=$build/latekit"
-sign_beside "$a1_built" a1 signoff/hmc_a1.toml "$a1_jobs" a1-scan-sim a1-xcheck a1-xcheck-netlist a1-views a1-bench-on-a0 \
-  -- -D "a0=$build/eco" -D "a1=$build/a1" -D "a1_design=$build/a1/design.json" -D "latekit=$build/latekit"
 
 if [ -n "$failed" ]; then
   echo "signoff: not passed:$failed"

@@ -28,9 +28,19 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 registers = ["lanes[*].encoder.root_code_1[1]"]
 reason = "synthesis merges each encoder's root_code_1[1] with root_length_1[1], which takes the same next state (the left row's hit)"
 
-# Ports that the AHB-Lite slave leaves unused, as the interface
-# specification's AHB-Lite slave section and register map give them. The
-# unread inputs differ by revision, so each configuration lists its own.
+# Inputs that the AHB-Lite slave does not read, as the interface
+# specification's AHB-Lite slave section and register map give them
+[[allow]]
+what = "unread_input"
+names = ["hsize", "htrans[0]",
+  "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
+  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]",
+  "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave decodes haddr[11:2], and haddr[1:0] only to tell a write of CTRL that includes byte lane 0; it takes every transfer as 32 bits, so hsize is not read; htrans[1] alone tells an active transfer from IDLE and BUSY; the only writable bit is CTRL bit 0, and writes to the read-and-clear registers ignore their data"
+
+# Outputs that the AHB-Lite slave leaves unused, as the interface
+# specification's AHB-Lite slave section and register map give them
 [[allow]]
 what = "constant_output"
 names = ["hresp"]
@@ -40,13 +50,13 @@ reason = "the slave never answers with an error: hresp is always OKAY"
 # Clocks and resets sections give them
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.enable_reg", "outputs[*].fifo.flush_flag_reg", "outputs[*].fifo.read_count[*]_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_count[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
-reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers and flush toggles (synthesis merged each count's top bit with its Gray code's), and the register handshake's request and acknowledge toggles"
+from = ["regs.enable_reg", "builder.flush_acknowledge_reg", "outputs[*].fifo.flush_request_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_count[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
+reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers (synthesis merged each write count's top bit with its Gray code's), the flush request and acknowledge levels between the FIFO read sides and the stream builder, and the register handshake's request and acknowledge toggles"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["core_reset_core.stage[*]_reg", "core_reset_hclk.stage[*]_reg", "core_reset_word.stage[*]_reg"]
+to = ["core_reset_core.stage[*]_reg", "core_reset_ready.stage[*]_reg", "core_reset_hclk.stage[*]_reg", "core_reset_word.stage[*]_reg"]
 modes = ["func"]
 reason = "asynchronous core reset, released through a two-flop reset synchronizer in each clock domain"
 

@@ -11,29 +11,18 @@ synth = "build/hmc/1_synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
-# Inputs that revision A0's AHB-Lite slave does not read, as the interface
-# specification's AHB-Lite slave section and register map give them
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]",
-  "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
-  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]",
-  "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
-  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the slave decodes haddr[11:2] and takes every transfer as 32 bits, so hsize and the byte address are not read; htrans[1] alone tells an active transfer from IDLE and BUSY; the only writable bit is CTRL bit 0, and writes to the read-and-clear registers ignore their data"
-
 # The ECO starts from the frozen final database
 [frozen]
 start = "build/hmc/6_final.odb"
 keep = ["logic", "ports", "pins", "outline"]
 
-# Changed instances, as a share of the 80,496 logic instances of the frozen
-# database of release 1.1 (run 026): make eco-count's start count, cells with
-# signal pins and macros, with the 1,679 spare cells, fill and taps left out.
-# The ECO must leave every spare as it is, which make eco-count checks.
-# Sign-off has no figure for banned instances, so make eco-count checks
-# them and this share against the frozen database.
+# Changed instances, as a share of the synthesized netlist's cells. The
+# layout's logic instances are more (buffers, scan and tree cells), so the
+# share reads high. The ECO must leave every spare as it is, which make
+# eco-count checks, with the banned instances and the share against the
+# frozen database's own logic instances, since sign-off has no figure for
+# banned instances.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 80496"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / synth_cells"
 max = 5.0

@@ -46,29 +46,18 @@ case_run() {
 }
 
 case_run all_pass 0 "every step passed"
-for name in hmc hmc_eco hmc_a1; do
+for name in hmc hmc_eco; do
   grep -q "signoff $name" "$work/calls" || { echo "FAIL all_pass: $name was not signed off"; failures=$((failures + 1)); }
 done
-case_run eco_fails 1 "not passed: eco a1-sources a1-synth a1 a1-count hmc_eco eco-scan-sim eco-xcheck-netlist eco-views hmc_a1" FAIL_STEP=eco
+case_run eco_fails 1 "not passed: eco hmc_eco eco-scan-sim eco-xcheck-netlist eco-views$" FAIL_STEP=eco
 case_run views_fail 1 "not passed: views" FAIL_STEP=views
 case_run frozen_open 1 "not passed: hmc$" VERDICT_hmc="SIGNOFF OPEN"
 case_run eco_verdict_fail 1 "not passed: hmc_eco" VERDICT_hmc_eco="SIGNOFF FAIL" EXIT_hmc_eco=1
 case_run pass_but_status 1 "not passed: hmc$" EXIT_hmc=2
 case_run final_fails 1 "the frozen design did not build" FAIL_STEP=final
-case_run a1_verdict_fail 1 "not passed: hmc_a1$" VERDICT_hmc_a1="SIGNOFF FAIL" EXIT_hmc_a1=1
-case_run a1_bench_on_a0_fails 1 "not passed: a1-bench-on-a0$" FAIL_STEP=a1-bench-on-a0
-
-# A1 must not be signed off when its stage or count failed, while A0's
-# two designs still are
-case_run a1_fails 1 "not passed: a1 hmc_a1 a1-scan-sim" FAIL_STEP=a1
-if grep -q "signoff hmc_a1" "$work/calls"; then
-  echo "FAIL a1_fails: A1 was signed off although its stage failed"
-  failures=$((failures + 1))
-fi
-grep -q "signoff hmc_eco" "$work/calls" || { echo "FAIL a1_fails: the ECO was not signed off"; failures=$((failures + 1)); }
 
 # The ECO's sign-off must not run on a failed ECO
-case_run eco_count_fails 1 "not passed: eco-count a1-sources a1-synth a1 a1-count hmc_eco" FAIL_STEP=eco-count
+case_run eco_count_fails 1 "not passed: eco-count hmc_eco" FAIL_STEP=eco-count
 if grep -q "signoff hmc_eco" "$work/calls"; then
   echo "FAIL eco_count_fails: the ECO was signed off although its count failed"
   failures=$((failures + 1))
