@@ -6,7 +6,8 @@ once more before that change was made, each time by reading the requirements
 and the plan and working concrete cases through them. The
 tables below keep each fault that was shown with a failing case, how it was
 fixed, and the test or run that covers it. The last table holds the faults
-found after A1 that revision B0 fixes. Bench runs are named by their
+found after A1 that revision B0 fixes (26 to 30), and those found when B0's
+reset and flush plan was reviewed the same way (31 to 39). Bench runs are named by their
 ``+test`` argument.
 
 First review
@@ -210,3 +211,48 @@ Revision B0
      - minor
      - The global placement stamp names its settings in the Makefile, among them ``PLACE_DENSITY``, ``PLACE_TIMING_DRIVEN`` and the ``SCAN_`` settings.
      - the stage stamps, which change and rerun the stage when one of its settings changes
+   * - 31
+     - Each FIFO read side takes its own copy of its resets. Word reset B falls just before the first ``word_clk`` edge after word reset A's synchronizer releases, so one read side's copy sees a gap between A and B and the others do not. That side asks for two flushes and the others for one, and the builder, which waits for all four requests, waits for good.
+     - serious
+     - The four read sides share one two-flop synchronizer behind the ``word_clk`` synchronizers of both resets, so all four take the same view of every reset and ask for the same flushes.
+     - ``test=reset_spacing`` (word resets a few word cycles apart); the shared synchronizer is one instance in ``hmc``
+   * - 32
+     - ``core_rst_n`` pulses just after a ``word_clk`` edge with ``word_clk`` at 100 MHz while the read sides are asking for a flush. Their requests clear only at the next ``word_clk`` edge, up to 10 ns later, while the builder leaves its reset after two ``core_clk`` edges, drains and waits. The builder can take the stale requests as the answer to its first flush, rewind to stale read pointers and issue into FIFOs that nobody reads.
+     - serious
+     - The core reset, which clears the read side's flush logic, also drops the request that the builder sees at once, so the builder only answers requests raised after the reset.
+     - the case worked cycle by cycle in this review; the bench runs at the rated clocks and does not reach it
+   * - 33
+     - Word reset B falls a few nanoseconds after the builder has acknowledged a flush. The builder's copy of B rises and falls while it holds the acknowledge, it then resumes issuing, and the read sides ask again after B, so the next flush discards and counts every event issued in between.
+     - moderate
+     - A rise of the builder's word reset copy while it holds the acknowledge marks a new reset. The builder then drains and waits for the requests instead of issuing.
+     - ``test=reset_spacing`` (word resets a few word cycles apart)
+   * - 34
+     - ``word_rst_n`` falls 300 ps before a ``word_clk`` edge with a frame on a lane. The block does not count the frame, but a receiver whose path takes the whole output budget may still see ``ol_valid`` high at that edge.
+     - moderate
+     - None in the block. The fall of ``mx_ready`` and ``ol_valid`` is asynchronous by the specification's rule, so the outcome at an edge that the fall reaches within the partner's setup window is free. The receivers must be held in the same reset, and the integration notes say that the fall is not timed.
+     - the integration notes, Clocks and resets
+   * - 35
+     - ``word_clk`` at 100 MHz. The register slave sees the word domain out of reset at the fourth ``hclk`` edge after ``word_rst_n`` rises, while the word domain's synchronizer may release later, so a read started then may never be answered.
+     - none
+     - No fault. A read hangs only if its request reaches the word side's synchronizer before the first ``word_clk`` edge after the port rises. The request starts at the fourth ``hclk`` edge or later, at least 12 ns after the rise, so every ``word_clk`` period up to 12 ns (83 MHz, 33% of ``hclk``) is safe, and the 40% floor leaves margin.
+     - this analysis
+   * - 36
+     - A runt pulse of 30 ps on ``core_rst_n``, below the reset flops' minimum pulse width, clears the ``core_clk`` synchronizers but not the ``word_clk`` ones, so the domains disagree.
+     - minor
+     - A pulse is a full reset down to the shortest pulse that the synchronizer flops take on their asynchronous reset pin, as the specification now states. The chip's reset source must not produce runts.
+     - the specification, Clocks and resets
+   * - 37
+     - The specification said that the stream builder sees the word reset behind its ``core_clk`` synchronizer, but not where the read sides' copy is taken. Taken from the port, a word pulse between two ``word_clk`` edges would be missed by the flush logic.
+     - minor
+     - The specification names the source: the ``word_clk`` synchronizers of both resets, one copy for the four read sides.
+     - the specification, Clocks and resets
+   * - 38
+     - A reset port that rises close to an ``hclk`` edge releases the ``hclk`` synchronizer one edge later, so the slave sees the domain out of reset at the fifth edge, not the fourth.
+     - minor
+     - The specification says four or five ``hclk`` cycles.
+     - the specification, Resets of one domain alone
+   * - 39
+     - A core or word handshake cut by ``hresetn`` in its first phase still runs to its end, and a read taken in the first cycle after ``hresetn`` waits for it. The stated bound of five more wait states may then be short.
+     - moderate
+     - Open. The bench's ``registers`` runs measured up to 9 wait states (core) and 10 (word) at the rated clocks, which the bound states, but this case was not measured.
+     - open; listed in the README

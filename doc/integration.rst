@@ -333,8 +333,10 @@ clocks for the models' arcs to hold.
      - synchronous to ``hclk``
      - resets the ``hclk`` domain directly, timed as an AHB-Lite input
 
-A low pulse of any width on ``core_rst_n`` or ``word_rst_n`` is a full reset
-of its domains, so you need not stretch either over a number of clock cycles.
+A low pulse of any width on ``core_rst_n`` or ``word_rst_n``, down to the
+shortest pulse that the synchronizer flops take on their asynchronous reset
+pin, is a full reset of its domains, so you need not stretch either over a
+number of clock cycles.
 ``mx_ready`` falls with ``core_rst_n``, and ``ol_valid`` with ``core_rst_n`` or
 ``word_rst_n``, at once and without a clock edge. That fall is not timed
 against ``core_clk`` or ``word_clk``. A register of yours that samples

@@ -50,12 +50,14 @@ Each domain has an active-low reset port.
 * Logic that a reset does not clear sees that reset only through a copy whose
   assertion is synchronous to its clock as well. The stream builder sees the
   word reset through a two-flop synchronizer (``hmc_sync``) behind the word
-  reset's ``core_clk`` synchronizer. The read side of each output FIFO sees its
-  own resets (word and core) through a two-flop synchronizer in ``word_clk``,
-  which feeds its flush request logic. The register slave sees both domain
-  resets in ``hclk`` in the same way.
+  reset's ``core_clk`` synchronizer. The four output FIFO read sides share one
+  two-flop synchronizer in ``word_clk`` behind the ``word_clk`` synchronizers
+  of both resets, which feeds their flush request logic, so that all four take
+  the same view of every reset. The register slave sees both domain resets in
+  ``hclk`` in the same way, behind the ``hclk`` synchronizers.
 * A low pulse of any width on ``core_rst_n`` or ``word_rst_n`` is a full reset
-  of its domains.
+  of its domains, down to the shortest pulse that the synchronizer flops take
+  on their asynchronous reset pin.
 * ``hresetn`` is synchronous to ``hclk``, as AMBA defines it, and resets the
   ``hclk`` domain directly.
 * Under ``test_mode`` each reset synchronizer passes its port straight through,
@@ -311,7 +313,7 @@ returns the reset value (0) without wait states, and a read already waiting on
 a domain that enters reset completes at once with that value. The same holds
 for a clearing write, and it clears nothing. The hclk domain learns of the
 other resets through synchronizers, so "in reset" means from two or three
-``hclk`` cycles after the reset port falls until four ``hclk`` cycles after it
+``hclk`` cycles after the reset port falls until four or five ``hclk`` cycles after it
 rises. A clearing write taken in the cycles before ``hclk`` sees a reset is the
 exception, because it may take effect after that reset ends.
 
@@ -579,8 +581,11 @@ event has issued a frame and counts it in ``DISCARDED`` (a current event that ha
 issued nothing is kept and sent whole later), moves each FIFO write pointer
 back to its read pointer, sets the stripe pointer to 0 and raises the
 acknowledge. It holds the acknowledge until every request has fallen and its
-copy of the word reset is low, and then resumes issuing. After a core reset the
-builder starts by draining, so it issues nothing before the first flush.
+copy of the word reset is low, and then resumes issuing. If its copy of the
+word reset rises while it holds the acknowledge, that reset is a new one, which
+every read side will ask to flush, so the builder drains again and waits for
+the requests instead of issuing. After a core reset the builder starts by
+draining, so it issues nothing before the first flush.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -605,7 +610,10 @@ the request, resumes reading two word cycles later. The extra cycle lets the
 write pointer, which moved with the acknowledge, pass its synchronizer. If a
 reset came in between, the read side waits for the acknowledge to fall and
 asks again. Until it resumes, ``ol_valid`` stays low. Only the core reset
-clears this logic.
+clears this logic, and it also drops the request that the builder sees at
+once, so that the builder, which may leave its own reset before the read side
+takes its first reset edge, never answers a request left from before the
+reset.
 
 Registers
 ~~~~~~~~~
@@ -855,7 +863,8 @@ while the macro is disabled.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``df02496``, the last commit
-that changed ``rtl/``. From freeze on, CI runs the sign-off command's coverage check beside
-the bench and mutants. An RTL change after freeze needs a reason from a
+The RTL was frozen at commit ``df02496`` for revision A0. Revision B0 changes
+it, and the last commit that changed ``rtl/`` is named in the README. From
+freeze on, CI runs the sign-off command's coverage check beside the bench and
+mutants. An RTL change after freeze needs a reason from a
 report, a review or a failing test, and that reason is recorded in ``runs/``.

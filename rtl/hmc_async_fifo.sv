@@ -94,10 +94,17 @@ module hmc_async_fifo (
     assign entry[index] = stored;
   end
 
-  // Synchronize the flush request
+  // Synchronize the flush request. The core reset drops it at once: the
+  // request register clears only at the next read_clk edge, and at a slow
+  // read_clk the builder, out of its own reset by then, would answer the
+  // request left from before the reset.
+  logic request_kept;
+
+  assign request_kept = flush_request & pointer_rst_n;
+
   hmc_sync request_sync (
     .clk (write_clk),
-    .d   (flush_request),
+    .d   (request_kept),
     .q   (flush_requested)
   );
 

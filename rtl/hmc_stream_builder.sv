@@ -99,6 +99,8 @@ module hmc_stream_builder #(
 
   flush_phase_t                phase;
   logic                        running;
+  logic                        reset_held;
+  logic                        reset_again;
   logic [2:0]                  drain_timer;
   logic                        flush_step;
   logic                        discard;
@@ -418,6 +420,8 @@ module hmc_stream_builder #(
       running <= 1'b0;
       drain_timer <= 3'd7;
       flush_acknowledge <= 1'b0;
+      reset_held <= 1'b0;
+      reset_again <= 1'b0;
     end else begin
       case (phase)
         RUN: begin
@@ -446,12 +450,27 @@ module hmc_stream_builder #(
         FLUSH: begin
           phase <= RELEASE;
           flush_acknowledge <= 1'b1;
+          reset_held <= word_reset;
+          reset_again <= 1'b0;
         end
         default: begin
+          // A word reset that rises after the flush is a new one, which every
+          // read side will ask to flush, so wait for it instead of issuing
+          if (!word_reset) begin
+            reset_held <= 1'b0;
+          end
+          if (word_reset && !reset_held) begin
+            reset_again <= 1'b1;
+          end
           if (!word_reset && !(|flush_requested)) begin
-            phase <= RUN;
-            running <= 1'b1;
             flush_acknowledge <= 1'b0;
+            if (reset_again) begin
+              phase <= DRAIN;
+              drain_timer <= 3'd7;
+            end else begin
+              phase <= RUN;
+              running <= 1'b1;
+            end
           end
         end
       endcase
