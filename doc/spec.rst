@@ -609,9 +609,10 @@ acknowledge high it drops the request and, if no reset came since it raised
 the request, resumes reading two word cycles later. The extra cycle lets the
 write pointer, which moved with the acknowledge, pass its synchronizer. If a
 reset came in between, the read side waits for the acknowledge to fall and
-asks again. Until it resumes, ``ol_valid`` stays low. Only the core reset
-clears this logic, and it also drops the request that the builder sees at
-once, so that the builder, which may leave its own reset before the read side
+asks again. Until it resumes, ``ol_valid`` stays low. Each reset of the read
+side sets its need for a flush and stops its reads at the reset's first edge.
+The request itself is cleared by the core reset alone, which also drops the
+request that the builder sees at once, so that the builder, which may leave its own reset before the read side
 takes its first reset edge, never answers a request left from before the
 reset.
 

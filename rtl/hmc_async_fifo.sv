@@ -117,9 +117,11 @@ module hmc_async_fifo (
   );
 
   // Ask for a flush after every reset of the read side, and read again only
-  // after a flush that answers a request raised since the latest reset. This
-  // logic is cleared by the core reset alone, so it sees the word reset only
-  // through read_reset_seen, whose assertion is synchronous to read_clk.
+  // after a flush that answers a request raised out of reset since. The
+  // read reset sets the need and the wait, which it owns. The request is
+  // cleared by the core reset alone, so it sees the word reset only through
+  // the need and through read_reset_seen, whose assertion is synchronous to
+  // read_clk.
   logic flush_need;
   logic flush_raise;
   logic flush_answered;
@@ -128,16 +130,22 @@ module hmc_async_fifo (
   assign flush_raise = flush_need & ~read_reset_seen & ~flush_request & ~acknowledge_sync;
 
   always_ff @(posedge read_clk) begin
-    if (!pointer_rst_n) begin
+    if (!pointer_rst_n || !read_rst_n) begin
       flush_need <= 1'b1;
-      flush_request <= 1'b0;
       flush_answered <= 1'b0;
       flush_wait <= 1'b1;
     end else begin
-      flush_need <= read_reset_seen | (flush_need & ~flush_raise);
+      flush_need <= flush_need & ~flush_raise;
+      flush_answered <= flush_request & acknowledge_sync & ~flush_need;
+      flush_wait <= flush_need | (flush_wait & ~flush_answered);
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!pointer_rst_n) begin
+      flush_request <= 1'b0;
+    end else begin
       flush_request <= flush_raise | (flush_request & ~acknowledge_sync);
-      flush_answered <= flush_request & acknowledge_sync & ~flush_need & ~read_reset_seen;
-      flush_wait <= read_reset_seen | flush_need | (flush_wait & ~flush_answered);
     end
   end
 
