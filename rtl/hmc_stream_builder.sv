@@ -258,14 +258,15 @@ module hmc_stream_builder #(
 
   // Issue when every output lane has room and no bank is busy. A lane never
   // holds more than eight frames issued and not delivered, so it is full
-  // exactly when its read pointer is eight behind its issue pointer.
+  // exactly when its read pointer is eight behind its issue pointer. The
+  // room is registered, from the next issue pointers and the current read
+  // pointers, which keeps the pointer compare off the issue path. The read
+  // pointer only advances between flushes, so the registered room is at most
+  // one cycle late, never early.
   logic [3:0]      credit;
   logic [3:0][3:0] issue_after;
+  logic [3:0][3:0] issue_next;
   logic            bank_busy;
-
-  for (genvar out = 0; out < 4; out++) begin : credits
-    assign credit[out] = fifo_read_pointer[out] != {~issue_pointer[out][3], issue_pointer[out][2:0]};
-  end
 
   assign bank_busy = |(plan_enable & bank_full);
   assign issue = plan_valid & running & ~word_reset & (&credit) & ~bank_busy;
@@ -281,18 +282,28 @@ module hmc_stream_builder #(
   // Advance the stripe and the issue pointers
   for (genvar out = 0; out < 4; out++) begin : pointers
     assign issue_after[out] = issue_pointer[out] + {3'b000, plan_frames[2'(out) - stripe]};
+    assign issue_next[out] = flush_step ? fifo_read_pointer[out] : issue ? issue_after[out] : issue_pointer[out];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stripe <= 2'd0;
-      issue_pointer <= '0;
     end else if (flush_step) begin
       stripe <= 2'd0;
-      issue_pointer <= fifo_read_pointer;
     end else if (issue) begin
       stripe <= stripe + count_of(plan_frames);
-      issue_pointer <= issue_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pointer <= '0;
+      credit <= 4'b0000;
+    end else begin
+      issue_pointer <= issue_next;
+      for (int out = 0; out < 4; out++) begin
+        credit[out] <= fifo_read_pointer[out] != {~issue_next[out][3], issue_next[out][2:0]};
+      end
     end
   end
 
