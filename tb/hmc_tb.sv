@@ -631,6 +631,15 @@ module hmc_tb;
     return "";
   endfunction
 
+  // Receivers and matrix that share the block's resets
+  bit         shared_resets = 1'b0;
+  bit         ready_reported = 1'b0;
+  bit         valid_reported = 1'b0;
+  realtime    core_fall_time = 0.0;
+  realtime    word_fall_time = 0.0;
+  realtime    core_edge_time = 0.0;
+  realtime    word_edge_time = 0.0;
+
   // Matrix side
 
   core_t      offer_q[$];
@@ -713,9 +722,28 @@ module hmc_tb;
     end
   end
 
-  // Reset the matrix with the core domain
+  // Reset the matrix with the core domain. A shared matrix keeps its
+  // offer up to the next edge and forgets the mx_ready it sampled, so that
+  // a pulse between two edges takes nothing.
   always @(negedge core_rst_n) begin
-    mx_valid = 1'b0;
+    core_fall_time = $realtime;
+    if (shared_resets) begin
+      seen_ready = 1'b0;
+    end else begin
+      mx_valid = 1'b0;
+    end
+  end
+
+  // Check mx_ready at edges where the core domain is in reset
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    if (core_rst_n) begin
+      ready_reported = 1'b0;
+    end else if (armed && shared_resets && mx_ready !== 1'b0 && !ready_reported) begin
+      fail($sformatf("mx_ready %b at a core_clk edge %0.3f ns after core_rst_n fell", mx_ready,
+                     $realtime - core_fall_time));
+      ready_reported = 1'b1;
+    end
   end
 
   // Take cores at the edge
@@ -804,6 +832,7 @@ module hmc_tb;
   bit [63:0]    capture_q[4][$];
   longint       events_checked = 0;
   longint       next_report = 500;
+  bit           event_delivered[int];
 
   // Drain figure
   bit           drain_measure = 1'b0;
@@ -851,7 +880,8 @@ module hmc_tb;
       if ($isunknown(ol_valid)) begin
         fail("ol_valid is unknown");
       end
-      // A reset port drops ol_valid at once, so a stalled frame may vanish
+
+      // Skip the hold check after a reset fall, since ol_valid drops with it
       for (int i = 0; i < 4; i++) begin
         if (check_stalled[i] && !reset_flag && core_rst_n && word_rst_n
             && (seen_valid[i] !== 1'b1 || seen_data[64 * i +: 64] !== check_data[64 * i +: 64])) begin
@@ -863,18 +893,44 @@ module hmc_tb;
       end
     end
     for (int i = 0; i < 4; i++) begin
-      ol_ready[i] = word_rst_n && lane_ready(i);
+      ol_ready[i] = (word_rst_n || shared_resets) && lane_ready(i);
     end
   end
 
-  // Reset the serializers with the word domain
+  // Reset the serializers with the word domain. Shared receivers leave
+  // ol_ready as it was and take no frame while either reset is low.
   always @(negedge word_rst_n) begin
-    ol_ready = 4'b0000;
+    word_fall_time = $realtime;
+    if (shared_resets) begin
+      seen_valid = 4'b0000;
+    end else begin
+      ol_ready = 4'b0000;
+    end
     reset_flag = 1'b1;
   end
 
   always @(negedge core_rst_n) begin
+    if (shared_resets) begin
+      seen_valid = 4'b0000;
+    end
     reset_flag = 1'b1;
+  end
+
+  // Check ol_valid at edges where either reset port is low
+  always @(posedge word_clk) begin
+    word_edge_time = $realtime;
+    if (word_rst_n && core_rst_n) begin
+      valid_reported = 1'b0;
+    end else if (armed && shared_resets && ol_valid !== 4'b0000 && !valid_reported) begin
+      if (!word_rst_n) begin
+        fail($sformatf("ol_valid %b at a word_clk edge %0.3f ns after word_rst_n fell", ol_valid,
+                       $realtime - word_fall_time));
+      end else begin
+        fail($sformatf("ol_valid %b at a word_clk edge %0.3f ns after core_rst_n fell", ol_valid,
+                       $realtime - core_fall_time));
+      end
+      valid_reported = 1'b1;
+    end
   end
 
   // Take frames at the edge
@@ -884,7 +940,7 @@ module hmc_tb;
     word_reset_edges = word_rst_n ? 0 : word_reset_edges + 1;
     core_reset_word_edges = core_rst_n ? 0 : core_reset_word_edges + 1;
     moved = '0;
-    if (armed && word_rst_n) begin
+    if (armed && word_rst_n && (core_rst_n || !shared_resets)) begin
       moved = seen_valid & ol_ready;
       for (int i = 0; i < 4; i++) begin
         if (moved[i]) begin
@@ -1026,6 +1082,7 @@ module hmc_tb;
         cnt_dropped += ev.dropped_alt - ev.dropped_main;
         note($sformatf("event %0d: part cap taken with completed frames plus one as the count", ev.number));
       end
+      event_delivered[ev.number] = 1'b1;
       void'(expq.pop_front());
       event_position = 0;
       events_checked++;
@@ -1070,7 +1127,12 @@ module hmc_tb;
     for (int j = 0; j < cut; j++) begin
       void'(expq.pop_front());
     end
-    cnt_discarded += cut;
+
+    // Count nothing while the core domain is in reset, since it loses
+    // these events with every other and its counters read zero after it
+    if (core_rst_n) begin
+      cnt_discarded += cut;
+    end
     event_position = 0;
     stream_lane = 0;
     for (int i = 0; i < 4; i++) begin
@@ -1239,8 +1301,10 @@ module hmc_tb;
       REG_CAP_FLAGS: value = {28'h0, cnt_cap_flags};
       default: begin
         if (addr >= REG_FRAMES && addr < REG_FRAMES + 16) begin
+          // Shared receivers take nothing during a core reset, and the
+          // frame counters keep their counts through it
           value = cnt_frames[(addr - REG_FRAMES) / 4];
-          return frames_known;
+          return frames_known || shared_resets;
         end
         if (addr >= REG_FILL && addr < REG_FILL + 16) begin
           value = lane_main[(addr - REG_FILL) / 4].frames.size();
@@ -1615,6 +1679,15 @@ module hmc_tb;
     note("core reset asserted");
   endtask
 
+  // Release core_rst_n now and watch mx_ready rise
+  function automatic void core_reset_rise();
+    core_rst_n = 1'b1;
+    collector_core_reset();
+    ready_watch = 1'b1;
+    ready_watch_edges = 0;
+    release_edges = 0;
+  endfunction
+
   // Release just before a core negedge so that a core is offered in the
   // first cycle, and read a core register in the first hclk cycle
   task automatic core_reset_release();
@@ -1622,11 +1695,7 @@ module hmc_tb;
     gap_percent = 0;
     @(posedge core_clk);
     #(core_half_ns - 0.003);
-    core_rst_n = 1'b1;
-    collector_core_reset();
-    ready_watch = 1'b1;
-    ready_watch_edges = 0;
-    release_edges = 0;
+    core_reset_rise();
     op_clear();
     op_add(1'b0, REG_CORES, '0, 3'd2);
     ahb_run(1'b1);
@@ -1730,6 +1799,215 @@ module hmc_tb;
     wait_word(hold_cycles);
     word_reset_release();
   endtask
+
+  // Resets at chosen points of the clock cycles
+
+  function automatic bit near_edge(realtime at, realtime last_edge, realtime period);
+    realtime offset;
+    offset = at - last_edge;
+    offset = offset - period * $floor(offset / period);
+    return offset < 0.015 || period - offset < 0.015;
+  endfunction
+
+  // Keep a reset fall 15 ps clear of every core_clk and word_clk edge,
+  // since a fall at an edge races the edge in simulation
+  task automatic clear_of_edges();
+    for (int tries = 0; tries < 4; tries++) begin
+      if (!near_edge($realtime + 0.007, word_edge_time, 2.5)
+          && !near_edge($realtime + 0.007, core_edge_time, 2.0 * core_half_ns)) begin
+        break;
+      end
+      #0.03;
+    end
+  endtask
+
+  // Lower word_rst_n 300 ps before a word_clk edge
+  task automatic word_reset_before_edge(input int hold_cycles);
+    @(posedge word_clk);
+    #(2.5 - 0.3 - 0.007);
+    clear_of_edges();
+    word_reset_assert();
+    wait_word(hold_cycles);
+    word_reset_release();
+  endtask
+
+  // Lower core_rst_n 300 ps before a word_clk edge
+  task automatic core_reset_before_word_edge();
+    @(posedge word_clk);
+    #(2.5 - 0.3 - 0.007);
+    clear_of_edges();
+    core_reset_assert();
+    repeat (6) @(posedge hclk);
+    core_reset_release();
+  endtask
+
+  // Lower word_rst_n at an offset after a core_clk edge
+  task automatic word_reset_in_core_cycle(input real offset, input int hold_cycles);
+    @(posedge core_clk);
+    #(offset - 0.007);
+    clear_of_edges();
+    word_reset_assert();
+    wait_word(hold_cycles);
+    word_reset_release();
+  endtask
+
+  // Lower core_rst_n 300 ps before the edge that would take a first core.
+  // The matrix offers the core again after the reset, so its event must
+  // come out whole.
+  task automatic core_reset_on_offer();
+    int number;
+    logic [7:0] tag;
+    bit found;
+    found = 1'b0;
+    for (int tries = 0; tries < 400 && !found; tries++) begin
+      @(negedge core_clk);
+      #0.004;
+      found = current_valid && current_core.first && seen_ready;
+    end
+    if (!found) begin
+      note("no first core offered with mx_ready high, case skipped");
+      return;
+    end
+    #(core_half_ns - 0.3 - 0.004 - 0.007);
+    clear_of_edges();
+    core_reset_assert();
+    number = event_number;
+    tag = current_core.tag;
+    repeat (6) @(posedge hclk);
+    core_reset_release();
+    for (int waited = 0; waited < 2000 && !event_delivered.exists(number); waited++) begin
+      @(posedge core_clk);
+    end
+    if (!event_delivered.exists(number)) begin
+      fail($sformatf("event %0d tag %02x, offered as core_rst_n fell and again after the reset, was not delivered",
+                     number, tag));
+    end else begin
+      note($sformatf("event %0d tag %02x, offered again after the reset, delivered whole", number, tag));
+    end
+  endtask
+
+  // Pulse core_rst_n low for half a core cycle, clear of every core_clk edge
+  task automatic core_reset_short();
+    @(posedge core_clk);
+    #(0.1 - 0.007);
+    clear_of_edges();
+    core_reset_assert();
+    #(core_half_ns);
+    core_reset_rise();
+  endtask
+
+  // Pulse word_rst_n low within a word cycle, clear of every word_clk edge
+  task automatic word_reset_short();
+    real width;
+    width = real'($urandom_range(300, 2200)) / 1000.0;
+    @(posedge word_clk);
+    #(0.1 - 0.007);
+    clear_of_edges();
+    word_reset_assert();
+    #(width);
+    word_rst_n = 1'b1;
+  endtask
+
+  // Hold one reset low for a time, from 7 ps after the call
+  task automatic word_reset_for(input real width);
+    clear_of_edges();
+    word_reset_assert();
+    #(width);
+    word_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_for(input real width);
+    clear_of_edges();
+    core_reset_assert();
+    #(width);
+    core_reset_rise();
+  endtask
+
+  // Pulse word_rst_n twice, the second fall spacing ns after the first
+  task automatic word_reset_twice(input real first_width, input real spacing, input real second_width);
+    fork
+      word_reset_for(first_width);
+      begin
+        #(spacing);
+        word_reset_for(second_width);
+      end
+    join
+  endtask
+
+  // Pulse both resets, each falling at its own time from now
+  task automatic reset_pair(input real word_fall, input real word_width, input real core_fall,
+                            input real core_width);
+    fork
+      begin
+        #(word_fall);
+        word_reset_for(word_width);
+      end
+      begin
+        #(core_fall);
+        core_reset_for(core_width);
+      end
+    join
+  endtask
+
+  // Start a case at a random point of the word cycle
+  task automatic random_phase();
+    @(posedge word_clk);
+    #(real'($urandom_range(2490)) / 1000.0);
+  endtask
+
+  // Reset both domains after a hang, and stop if output does not resume
+  task automatic recover_block(input string label);
+    longint events_start;
+    note($sformatf("%s: core and word resets to go on", label));
+    @(negedge core_clk);
+    clear_of_edges();
+    core_reset_assert();
+    repeat (6) @(posedge hclk);
+    core_reset_release();
+    word_reset_pulse(6);
+    events_start = events_checked;
+    for (int waited = 0; waited < 2000 && events_checked < events_start + 3; waited++) begin
+      @(posedge word_clk);
+    end
+    if (events_checked < events_start + 3) begin
+      fail($sformatf("%s: output does not resume after core and word resets", label));
+      stop_run();
+    end
+  endtask
+
+  // Wait for whole events after a reset case, with the feeder running
+  task automatic expect_events(input string label, input int count);
+    longint events_start;
+    longint frames_start;
+    realtime start;
+    events_start = events_checked;
+    frames_start = frames_moved;
+    start = $realtime;
+    while (events_checked < events_start + count) begin
+      @(posedge word_clk);
+      if ($realtime - start > 3000.0) begin
+        if (frames_moved == frames_start) begin
+          fail($sformatf("%s: no frame delivered within 3 us", label));
+        end else begin
+          fail($sformatf("%s: %0d frames but %0d whole events delivered within 3 us", label,
+                         frames_moved - frames_start, events_checked - events_start));
+        end
+        recover_block(label);
+        return;
+      end
+    end
+  endtask
+
+  // The builder's copy of the word reset must change only at a core_clk
+  // edge, because the builder's own state is not cleared by that reset
+  bit builder_reset_check = 1'b0;
+
+  always @(dut.builder.word_reset) begin
+    if (armed && builder_reset_check && $realtime != core_edge_time) begin
+      fail($sformatf("builder word_reset changed to %b %0.3f ns after a core_clk edge, %0.3f ns after word_rst_n fell",
+                     dut.builder.word_reset, $realtime - core_edge_time, $realtime - word_fall_time));
+    end
+  end
 
   // Pulse hresetn on hclk and start the queued transfers in the first
   // cycle after it
@@ -3327,6 +3605,188 @@ module hmc_tb;
     check_counters("testmode");
   endtask
 
+  // Resets at the edges of the clocks, with receivers and matrix that
+  // share the block's resets
+  task automatic test_reset_edges();
+    real offset;
+    string label;
+    error_limit = 1000;
+    shared_resets = 1'b1;
+    builder_reset_check = 1'b1;
+    ready_mode = READY_ALL;
+    gap_percent = 0;
+    hold_offers = 1'b0;
+    note("reset_edges: receivers and matrix held in reset with the block");
+    start_feeding(0);
+    wait_ns(600.0);
+
+    // Word resets 300 ps before a word_clk edge
+    note("reset_edges: word_rst_n falls 300 ps before a word_clk edge, receivers ready");
+    for (int n = 0; n < 6; n++) begin
+      wait_ns(real'($urandom_range(120, 450)));
+      word_reset_before_edge($urandom_range(2, 8));
+    end
+    stop_feeding();
+    wait_drain("word resets at an edge");
+    check_counters("word resets at an edge");
+
+    // Core resets 300 ps before a word_clk edge
+    note("reset_edges: core_rst_n falls 300 ps before a word_clk edge, receivers ready");
+    start_feeding(0);
+    for (int n = 0; n < 4; n++) begin
+      wait_ns(real'($urandom_range(300, 600)));
+      core_reset_before_word_edge();
+    end
+    wait_ns(300.0);
+    stop_feeding();
+    wait_drain("core resets at an edge");
+    check_counters("core resets at an edge");
+
+    // First core offered as the core reset falls
+    note("reset_edges: core_rst_n falls 300 ps before a core_clk edge with a first core offered");
+    start_feeding(0);
+    for (int n = 0; n < 4; n++) begin
+      wait_ns(real'($urandom_range(200, 500)));
+      core_reset_on_offer();
+    end
+
+    // Short core resets, each followed by new events
+    note("reset_edges: core_rst_n low for half a core cycle between two edges");
+    for (int n = 0; n < 20; n++) begin
+      wait_ns(real'($urandom_range(100, 350)));
+      label = $sformatf("short core reset %0d", n + 1);
+      note(label);
+      core_reset_short();
+      expect_events(label, 3);
+    end
+
+    // Short word resets, each followed by new events
+    note("reset_edges: word_rst_n low for less than a word cycle between two edges");
+    for (int n = 0; n < 20; n++) begin
+      wait_ns(real'($urandom_range(100, 350)));
+      label = $sformatf("short word reset %0d", n + 1);
+      note(label);
+      word_reset_short();
+      expect_events(label, 3);
+    end
+
+    // Word resets at offsets across the core cycle
+    note("reset_edges: word_rst_n falls at offsets across the core cycle");
+    for (int n = 0; n < 8; n++) begin
+      wait_ns(real'($urandom_range(100, 350)));
+      offset = (real'(n) + real'($urandom_range(100, 900)) / 1000.0) * 2.0 * core_half_ns / 8.0;
+      note($sformatf("word reset %0.3f ns after a core_clk edge", offset));
+      word_reset_in_core_cycle(offset, $urandom_range(1, 4));
+    end
+    wait_ns(300.0);
+    stop_feeding();
+    wait_drain("reset_edges");
+    check_counters("reset_edges");
+  endtask
+
+  // Drain and compare the counters between cases
+  task automatic spacing_checks(input string label);
+    stop_feeding();
+    wait_drain(label);
+    check_counters(label);
+    start_feeding(0);
+  endtask
+
+  // Resets that follow each other closely, in both domains
+  task automatic test_reset_spacing();
+    real high;
+    real first_width;
+    real second_width;
+    real second_fall;
+    bit word_first;
+    string label;
+    error_limit = 1000;
+    shared_resets = 1'b1;
+    builder_reset_check = 1'b1;
+    ready_mode = READY_ALL;
+    gap_percent = 0;
+    hold_offers = 1'b0;
+    note("reset_spacing: receivers and matrix held in reset with the block");
+    start_feeding(0);
+    wait_ns(500.0);
+
+    // Two one-cycle word resets with events in flight
+    note("reset_spacing: word_rst_n low for one word cycle twice, 4 to 9 word cycles apart");
+    for (int round = 0; round < 3; round++) begin
+      for (int spacing = 4; spacing <= 9; spacing++) begin
+        wait_ns(real'($urandom_range(100, 350)));
+        random_phase();
+        label = $sformatf("word resets %0d word cycles apart", spacing);
+        note(label);
+        word_reset_twice(2.5, 2.5 * real'(spacing), 2.5);
+        expect_events(label, 3);
+      end
+      spacing_checks($sformatf("word resets apart, round %0d", round + 1));
+    end
+
+    // A word reset shortly after a core reset
+    note("reset_spacing: core_rst_n low for 3 core cycles, word_rst_n low for 6 word cycles from 6 to 7 after it");
+    for (int round = 0; round < 2; round++) begin
+      wait_ns(real'($urandom_range(100, 350)));
+      random_phase();
+      second_fall = 2.5 * (6.0 + real'($urandom_range(1000)) / 1000.0);
+      label = $sformatf("word reset %0.3f ns after a core reset", second_fall);
+      note(label);
+      reset_pair(second_fall, 15.0, 0.0, 6.0 * core_half_ns);
+      expect_events(label, 3);
+      spacing_checks(label);
+    end
+
+    // Two long word resets with a short gap
+    note("reset_spacing: word_rst_n low for 4.5 word cycles twice, high for 1.25 to 2 between");
+    for (int round = 0; round < 2; round++) begin
+      wait_ns(real'($urandom_range(100, 350)));
+      random_phase();
+      high = 2.5 * (1.25 + real'($urandom_range(750)) / 1000.0);
+      label = $sformatf("word resets of 11.25 ns, %0.3f ns high between", high);
+      note(label);
+      word_reset_twice(11.25, 11.25 + high, 11.25);
+      expect_events(label, 3);
+      spacing_checks(label);
+    end
+
+    // Other spacings and orders of word and core resets
+    note("reset_spacing: word and core resets in random order, overlapping or back to back");
+    for (int n = 0; n < 12; n++) begin
+      wait_ns(real'($urandom_range(100, 350)));
+      random_phase();
+      word_first = $urandom_range(1);
+      first_width = real'($urandom_range(400, word_first ? 20000 : 9000)) / 1000.0;
+      second_width = real'($urandom_range(400, word_first ? 9000 : 20000)) / 1000.0;
+      case ($urandom_range(2))
+        0: second_fall = first_width * real'($urandom_range(1000)) / 1000.0;
+        1: second_fall = first_width + real'($urandom_range(600)) / 1000.0 - 0.3;
+        default: second_fall = first_width + real'($urandom_range(25000)) / 1000.0;
+      endcase
+      if (second_fall < 0.0) begin
+        second_fall = 0.0;
+      end
+      if (word_first) begin
+        label = $sformatf("word reset %0.3f ns, core reset %0.3f ns falling %0.3f ns after it", first_width,
+                          second_width, second_fall);
+        note(label);
+        reset_pair(0.0, first_width, second_fall, second_width);
+      end else begin
+        label = $sformatf("core reset %0.3f ns, word reset %0.3f ns falling %0.3f ns after it", first_width,
+                          second_width, second_fall);
+        note(label);
+        reset_pair(second_fall, second_width, 0.0, first_width);
+      end
+      expect_events(label, 3);
+      if (n == 3 || n == 7) begin
+        spacing_checks($sformatf("random resets %0d to %0d", n - 2, n + 1));
+      end
+    end
+    stop_feeding();
+    wait_drain("reset_spacing");
+    check_counters("reset_spacing");
+  endtask
+
   // Main
 
   string test_name;
@@ -3371,6 +3831,8 @@ module hmc_tb;
       "registers": test_registers();
       "revision": test_revision();
       "testmode": test_testmode();
+      "reset_edges": test_reset_edges();
+      "reset_spacing": test_reset_spacing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
