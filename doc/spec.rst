@@ -539,7 +539,11 @@ event's stream, up to four, from the current part and the following parts of
 the event. Frame j of the read goes to output lane (stripe + j) mod 4, and the
 stripe pointer advances by the number of frames read. A credit is a free FIFO
 entry that no frame in flight has claimed: ``credit = free entries - frames in
-flight``, with the free entries taken from the write side's view.
+flight``, with the free entries taken from the write side's view. The
+builder registers whether each lane has a credit, from the issue pointers
+after the current cycle and the read pointers of the current cycle, so a
+credit comes back one cycle after the read pointer moves and is never taken
+early.
 
 Read pipeline, from the request (cycle 0, the builder's registered bank
 inputs) to the FIFO write:
