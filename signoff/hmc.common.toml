@@ -25,8 +25,8 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [[retimed]]
-registers = ["lanes[*].encoder.root_code_1[1]"]
-reason = "synthesis merges each encoder's root_code_1[1] with root_length_1[1], which takes the same next state (the left row's hit)"
+registers = ["lanes[*].encoder.root_code_1[1]", "lanes[*].encoder.row_code_1[1]", "lanes[*].encoder.row_code_1[3]"]
+reason = "a node's code and length share their top bit, the left child's hit, so synthesis merges each encoder's root_code_1[1] with root_length_1[1], and row_code_1[1] and row_code_1[3] with half_offset_1[1] and half_offset_1[9], the top bits of the rows' code lengths"
 
 # Inputs that the AHB-Lite slave does not read, as the interface
 # specification's AHB-Lite slave section and register map give them
