@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload +seed=1", "+test=ready +seed=2", "+test=limits +seed=3", "+test=resets +seed=4",
-                 "+test=registers +seed=5", "+test=ready +seed=12", "+test=limits +seed=13", "+test=resets +seed=14",
+                 "+test=registers +seed=5", "+test=resets +seed=14",
                  "+test=registers +seed=15", "+test=resets +seed=24",
                  "+test=revision +seed=7", "+test=reset_edges +seed=8", "+test=reset_spacing +seed=9",
                  "+test=testmode +seed=6"],

@@ -264,6 +264,7 @@ module hmc_stream_builder #(
   // pointer only advances between flushes, so the registered room is at most
   // one cycle late, never early.
   logic [3:0]      credit;
+  logic [3:0]      credit_next;
   logic [3:0][3:0] issue_after;
   logic [3:0][3:0] issue_next;
   logic            bank_busy;
@@ -283,6 +284,7 @@ module hmc_stream_builder #(
   for (genvar out = 0; out < 4; out++) begin : pointers
     assign issue_after[out] = issue_pointer[out] + {3'b000, plan_frames[2'(out) - stripe]};
     assign issue_next[out] = flush_step ? fifo_read_pointer[out] : issue ? issue_after[out] : issue_pointer[out];
+    assign credit_next[out] = fifo_read_pointer[out] != {~issue_next[out][3], issue_next[out][2:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -301,9 +303,7 @@ module hmc_stream_builder #(
       credit <= 4'b0000;
     end else begin
       issue_pointer <= issue_next;
-      for (int out = 0; out < 4; out++) begin
-        credit[out] <= fifo_read_pointer[out] != {~issue_next[out][3], issue_next[out][2:0]};
-      end
+      credit <= credit_next;
     end
   end
 

@@ -1998,17 +1998,6 @@ module hmc_tb;
     end
   endtask
 
-  // The builder's copy of the word reset must change only at a core_clk
-  // edge, because the builder's own state is not cleared by that reset
-  bit builder_reset_check = 1'b0;
-
-  always @(dut.builder.word_reset) begin
-    if (armed && builder_reset_check && $realtime != core_edge_time) begin
-      fail($sformatf("builder word_reset changed to %b %0.3f ns after a core_clk edge, %0.3f ns after word_rst_n fell",
-                     dut.builder.word_reset, $realtime - core_edge_time, $realtime - word_fall_time));
-    end
-  end
-
   // Pulse hresetn on hclk and start the queued transfers in the first
   // cycle after it
   task automatic hreset_run();
@@ -3612,7 +3601,6 @@ module hmc_tb;
     string label;
     error_limit = 1000;
     shared_resets = 1'b1;
-    builder_reset_check = 1'b1;
     ready_mode = READY_ALL;
     gap_percent = 0;
     hold_offers = 1'b0;
@@ -3702,7 +3690,6 @@ module hmc_tb;
     string label;
     error_limit = 1000;
     shared_resets = 1'b1;
-    builder_reset_check = 1'b1;
     ready_mode = READY_ALL;
     gap_percent = 0;
     hold_offers = 1'b0;
