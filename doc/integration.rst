@@ -2,15 +2,17 @@ Hit-map compressor integration
 ==============================
 
 ``hmc`` is delivered to the chip as one hard block on ASAP7, revision B0.
-It is a rectangle of 250.128 x 168.210 um that holds 80,312
-cells (taps and fill left out) and 20 SRAM macros (run 022),
-with its signal pins on the top, left and bottom edges, a corner left free
-for the chip's process monitor, and its supplies on the M9 straps of its own
-power grid. The frozen design is the one that ``make signoff`` built from a
-clean clone in run 022, and again in runs 024 and 025, byte for
-byte the same database, and its sign-off passed in all three. Figures name
-the run that produced them. Those of the views come from ``make views`` on
-the final database of run 022.
+It is a rectangle of 250.128 x 168.210 um that holds about 80,000 cells
+(taps and fill left out) and 20 SRAM macros, with its signal pins on the top,
+left and bottom edges, a corner left free for the chip's process monitor, and
+its supplies on the M9 straps of its own power grid. B0 keeps the floorplan,
+pins, power grid, bumps, clock structure and spare cells of revision A0,
+whose scripts build both.
+
+Figures name the run that produced them. Runs up to 028 were made on
+revision A0, and run 029 on B0. Where a section gives an A0 figure, B0's
+own figure is in run 029's record and in the README's table of targets; the
+two differ by the new layout's placement and routing, not by the plan.
 
 Outline and placement
 ---------------------

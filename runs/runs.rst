@@ -270,3 +270,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers
      - no cell changed; 6 spares used
+   * - 029
+     - 0692f24 to 69522c8, clean clone
+     - revision B0, make signoff from a clean checkout: four starts; the fourth through global routing and into detailed routing (see its record)
+     - +0.7 at global routing
+     - 0.0
+     - +2.5 FF
+     - 0
+     - 2,256 after iteration 1
+     - 20,666 synthesized (62,155 cells)
