@@ -94,8 +94,8 @@ of B0 that run 029 has not yet reached are marked as not measured.
 | Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | 1.0 | same RTL |
 | Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | 256 | same RTL |
 | Reset behaviour | no transfer in reset; a reset of any width or spacing recovers | bench `reset_edges` and `reset_spacing` pass, and fail on A1's RTL; `make reset-edge` passes, and fails on A1's RTL | not tested | not tested |
-| Coverage | 90% of lines and branches | `coverage` passes (CI at commit ce466e2) | 99.85% of lines, 99.64% of branches | same RTL |
-| Mutants | 26 of 30 overall, 14 of 20 in control | running in CI at this writing | 28 of 30, 19 of 20 | same RTL |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches (CI at commit ce466e2) | 99.85% of lines, 99.64% of branches | same RTL |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%), CI at commit ce466e2 | 28 of 30, 19 of 20 | same RTL |
 | Static IR drop, SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | not measured yet | all met (run 027) | all met (run 027) |
 
 
@@ -144,11 +144,18 @@ Open:
   credit loop in the stream builder; commit ce466e2 rewrites it (proved
   equal by Yosys), and these steps must be run from that commit on run
   029's databases
+- three mutants survive the bench (`mutants` at commit ce466e2, as many
+  as the limits allow to survive): `core_rst_n` stuck at 1 in the reset of
+  `DROPPED` (`rtl/hmc_regs.sv` line 205), `bank_write` of lane 2's bank 2
+  stuck at 1 (`rtl/hmc_event_buffer.sv` line 138), and `~core_acknowledge`
+  inverted in the core side's capture of a register request
+  (`rtl/hmc_regs.sv` line 185). Each wants a better test; none was written
 - review finding 39: a handshake cut by `hresetn` in its first phase may
   add more than the five wait states stated; not measured
-- CI's time against the 20 minutes aimed at: for commit ce466e2, while run
-  029 shared the machine, `bench` and `coverage` passed after 48 minutes and
-  `mutants` was still building its bench after 90; the bench's main process
+- CI's time against the 20 minutes aimed at: `bash .ci/run` in a clean
+  clone of commit ce466e2, with an empty home folder and run 029 sharing the
+  machine, passed in 97 minutes; `bench` and `coverage` passed after 48
+  minutes and `mutants` after 97. The bench's main process
   becomes one 20 MB C++ file, whose compile sets the time (the A1-era bench
   made 16.7 MB). Verilator's `no_inline_task` cannot split it, because the
   test tasks read the bench's variables, so the tests would have to move
