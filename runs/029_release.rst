@@ -92,11 +92,26 @@ The fourth start reached:
    groute (after repair)  SS: setup WNS 0.7 ps, TNS 0.0 ps, hold WNS 19.2 ps
                           FF: setup WNS 209.6 ps, hold WNS 2.5 ps
    overflow 0 / 0 / 0
-   detailed routing: 21361 markers after iteration 0, 2256 after iteration 1
+   detailed routing: 21361, 2256, 1211, 24, 2, 2 and 0 markers, done in 152 min
+   repair on the routed wires, at the start of its timing step:
+   func SS: setup WNS 9.65 ps, TNS 0.00 ps, hold WNS -5.78 ps, TNS -5.78 ps
+   func FF: setup WNS 211.61 ps, TNS 0.00 ps, hold WNS -16.32 ps, TNS -96.54 ps
+   shift SS: setup WNS 323.81 ps, hold WNS 21.41 ps
+   shift FF: setup WNS 598.10 ps, hold WNS -3.20 ps, TNS -3.20 ps
+   repair: timing step, cells added 178, resized 1, removed 0 (173 hold buffers)
 
 Detailed routing ran beside two CI runs (commits b3e51a9 and ce466e2),
-whose simulator builds shared the cores, and took much longer per iteration
-than in run 027. The record is updated as the run goes on.
+whose simulator builds shared the cores, and took 152 minutes against 75.8
+in run 027. The timing step of the repair added 173 hold buffers for the
+misses at FF and was routing them at 02:09, when the session had to end, so
+the run was stopped there. The routed timing after that step, the finishing
+stage, the ECO and both sign-off runs were not reached. Setup at SS was met
+before the step (+9.65 ps), and the hold misses at FF (-16.32 ps) are of the
+size that the step mended in runs 022 to 027.
+
+Not run: the routed repair's result, finishing and GDS, the layout picture,
+``make clocks`` and ``make vt``, the late kit, the ECO and its count, both
+sign-off runs, and the own steps beside them.
 
 Checks that fail at commit 69522c8
 ----------------------------------

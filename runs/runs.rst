@@ -272,10 +272,10 @@ record of each run is in this folder under the run's number.
      - no cell changed; 6 spares used
    * - 029
      - 0692f24 to 69522c8, clean clone
-     - revision B0, make signoff from a clean checkout: four starts; the fourth through global routing and into detailed routing (see its record)
-     - +0.7 at global routing
+     - revision B0, make signoff from a clean checkout: four starts; the fourth through detailed routing into the routed repair's timing step, stopped at the session's end
+     - +9.65 routed, before the timing step
      - 0.0
-     - +2.5 FF
+     - -16.32 FF before the timing step's 173 hold buffers
      - 0
-     - 2,256 after iteration 1
+     - 0 after seven iterations
      - 20,666 synthesized (62,155 cells)

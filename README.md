@@ -13,14 +13,14 @@ register slave on a 250 MHz fabric clock.
 This repository builds revision B0 (`ID` 0x484D4303), release 2.0: new base
 layers, with the register slave of revision A1 and the reset repairs below,
 laid out again from synthesis and taken through the late-kit ECO again.
-Release 2.0 is not signed off yet. Run 029, `make signoff SIGNOFF_RECORD=1`
-in a clean clone of commit 69522c8 from an empty build folder, has built
-B0's frozen design through the clock trees and global routing with timing
-met (+0.7 ps of setup at SS and +2.5 ps of hold at FF after repair, no
-overflow) and was in detailed routing when this README was written; the
-late-kit ECO and both sign-off runs had not started. Its record,
-`runs/029_release.rst`, says what has run. The layout picture above
-is release 1.1's until run 029 writes B0's.
+Release 2.0 is not signed off. Run 029, `make signoff SIGNOFF_RECORD=1` in
+a clean clone of commit 69522c8 from an empty build folder, built B0's
+frozen design through detailed routing (0 markers) with setup met at SS
+(+9.65 ps on the routed wires) and was stopped at the session's end inside
+the routed repair, while it routed the 173 hold buffers that it had added
+for hold misses of up to 16.3 ps at FF. The ECO and both sign-off runs were
+not reached. Its record, `runs/029_release.rst`, says what ran. The layout
+picture above is release 1.1's, since run 029 did not reach its picture.
 
 ## Release 2.0: revision B0
 
@@ -85,9 +85,9 @@ of B0 that run 029 has not yet reached are marked as not measured.
 | Target | Limit | B0 frozen (run 029) | Frozen 1.1 (run 027) | ECO 1.1 (run 027) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | not run yet | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 29 checks |
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +0.7 ps at global routing after repair; routed figure not measured | +15.8 ps (sign-off `slack`) | +14.8 ps (late kit) |
-| Hold at SS, TT and FF | WNS at least 0 | +2.5 ps at FF, +19.2 ps at SS at global routing | met in both modes; +3.3 ps at FF | +3.9 ps at FF |
-| Routing overflow | none | 0 at global routing | 0 | 0 |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +9.65 ps on the routed wires before the repair's timing step (+0.7 ps at global routing) | +15.8 ps (sign-off `slack`) | +14.8 ps (late kit) |
+| Hold at SS, TT and FF | WNS at least 0 | -16.32 ps at FF on the routed wires, before the repair's 173 hold buffers, which were being routed at the stop; +2.5 ps at FF at global routing | met in both modes; +3.3 ps at FF | +3.9 ps at FF |
+| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (152 min) | 0 | 0 |
 | Outline | 41,650 to 42,500 um2 | 250.128 x 168.210 um, 42,074 um2 (the same floorplan) | same | unchanged |
 | Cells | about 50,000; ceiling 100,000 | 62,155 synthesized | 62,588 synthesized; 82,155 placed | 3 added, 2 resized |
 | Spare cells | for a metal-only change | 75 groups, 1,725 cells, 199.0 um2, 1.84% of the logic area | 73 groups, 1,679 cells | all left as they were |
@@ -134,12 +134,13 @@ Closed:
 
 Open:
 
-- release 2.0: run 029 has to finish (detailed routing, the routed repair,
-  the late-kit ECO and its count, both sign-off runs and the own steps), and
+- release 2.0: `make signoff` of B0 has to run to its end (run 029 stopped
+  inside the routed repair: the repair, finishing, the late-kit ECO and its
+  count, both sign-off runs and the own steps), and
   its figures must be recorded in `runs/signoff.csv`, `signoff/pending`,
   this README and the integration notes, whose figures are still those of
   revision A0's runs
-- run 029's `xcheck`, `xcheck-netlist` and `eco-xcheck-netlist` steps will
+- run 029's `xcheck`, `xcheck-netlist` and `eco-xcheck-netlist` steps would
   fail at commit 69522c8, because Icarus cannot elaborate that commit's
   credit loop in the stream builder; commit ce466e2 rewrites it (proved
   equal by Yosys), and these steps must be run from that commit on run
@@ -164,7 +165,7 @@ Open:
 - the flow's own timing of mode `shift` reaches only 6,844 of 16,986
   register clock pins of A0 (run 027); sign-off times all of them
 - detailed routing's run time against about half of run 007's 163 minutes:
-  75.8 minutes in run 027; run 029's took longer beside CI runs
+  75.8 minutes in run 027, 152 in run 029 beside two CI runs
 - the first ECO sign-off run's `rtl` failure in run 018, which did not
   repeat; its cause is not found
 - the own figures in `signoff/pending`, still those of run 027 (A0)
