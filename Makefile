@@ -48,7 +48,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function reset-edge FORCE
+.PHONY: all synth units floorplan pdn gplace spares place report check ci ci-background early clean test test-model test-scripts test-function reset-edge hreset-wait FORCE
 all: report check
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -312,7 +312,7 @@ ci: $(BUILD_DIR)/4_place.odb
 SIGNOFF_JOBS ?= 8
 
 test:
-	$(MAKE) -j4 test-model test-scripts reset-edge test-function ci-background
+	$(MAKE) -j4 test-model test-scripts reset-edge hreset-wait test-function ci-background
 
 # Run the flow part at a lower priority: the function checks' simulator
 # builds are the longest path of the test, so they get the cores first
@@ -358,4 +358,8 @@ eco-xcheck-netlist:
 
 # Check that the builder sees the word reset assert at core_clk edges
 reset-edge:
-	scripts/reset_edge.sh
+	scripts/rtl_check.sh reset_edge
+
+# Count the wait states of register reads after handshakes cut by hresetn
+hreset-wait:
+	scripts/rtl_check.sh hreset_wait

@@ -253,6 +253,6 @@ Revision B0
      - the specification, Resets of one domain alone
    * - 39
      - A core or word handshake cut by ``hresetn`` in its first phase still runs to its end, and a read taken in the first cycle after ``hresetn`` waits for it. The stated bound of five more wait states may then be short.
-     - moderate
-     - Open. The bench's ``registers`` runs measured up to 9 wait states (core) and 10 (word) at the rated clocks, which the bound states, but this case was not measured.
-     - open; listed in the README
+     - none
+     - No fault: the bound holds. A read of either domain was cut at each of the first twelve ``hclk`` cycles of its data phase, with ``hresetn`` low for one to three cycles, and a read of either domain followed in the first cycle after ``hresetn`` rose, at the rated clocks in Icarus on the RTL. The following read waited at most 9 cycles for a core register and 10 for a word register, both after a cut word read, against 11 and 13 that the interface document allows.
+     - ``make hreset-wait``, which fails when given a bound of 9 for word registers

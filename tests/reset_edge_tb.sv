@@ -6,60 +6,7 @@ module reset_edge_tb;
 
   localparam int PULSES = 48;
 
-  // Clocks at their functional periods
-  logic core_clk = 1'b0;
-  logic word_clk = 1'b0;
-  logic hclk = 1'b0;
-
-  always #0.45045 core_clk = ~core_clk;
-  always #1.25 word_clk = ~word_clk;
-  always #2.0 hclk = ~hclk;
-
-  logic core_rst_n = 1'b0;
-  logic word_rst_n = 1'b0;
-  logic hresetn = 1'b0;
-
-  logic         mx_ready;
-  logic [3:0]   ol_valid;
-  logic [255:0] ol_data;
-  logic         hreadyout;
-  logic         hresp;
-  logic [31:0]  hrdata;
-  logic [15:0]  scan_out;
-
-  hmc dut (
-    .core_clk   (core_clk),
-    .word_clk   (word_clk),
-    .hclk       (hclk),
-    .core_rst_n (core_rst_n),
-    .word_rst_n (word_rst_n),
-    .hresetn    (hresetn),
-    .mx_valid   (1'b0),
-    .mx_ready   (mx_ready),
-    .mx_hitmap  (64'd0),
-    .mx_tot     (256'd0),
-    .mx_addr    (14'd0),
-    .mx_tag     (8'd0),
-    .mx_first   (1'b0),
-    .mx_last    (1'b0),
-    .ol_valid   (ol_valid),
-    .ol_ready   (4'hF),
-    .ol_data    (ol_data),
-    .hsel       (1'b0),
-    .haddr      (12'd0),
-    .htrans     (2'b00),
-    .hwrite     (1'b0),
-    .hsize      (3'd2),
-    .hwdata     (32'd0),
-    .hready     (hreadyout),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (16'd0),
-    .scan_out   (scan_out)
-  );
+  `include "tests/hmc_block.svh"
 
   // Record the last rising core_clk edge
   realtime core_edge = 0.0;

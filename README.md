@@ -129,6 +129,11 @@ Closed:
   part cap's count, the lane pointer, clearing writes, wait states, the
   drain figure's window and `CAP_FLAGS`
 - the global placement stage's stamp, which names its settings again
+- review finding 39: `make hreset-wait` cuts register reads of either
+  domain with `hresetn` and counts the wait states of the read that follows,
+  at most 9 for a core register and 10 for a word register, within the 11
+  and 13 that the interface document allows; it fails when given a bound of
+  9 for word registers
 - releases 1.0 and 1.1, each signed off in full at its own commit (runs 025
   and 027)
 
@@ -151,8 +156,6 @@ Open:
   stuck at 1 (`rtl/hmc_event_buffer.sv` line 138), and `~core_acknowledge`
   inverted in the core side's capture of a register request
   (`rtl/hmc_regs.sv` line 185). Each wants a better test; none was written
-- review finding 39: a handshake cut by `hresetn` in its first phase may
-  add more than the five wait states stated; not measured
 - CI's time against the 20 minutes aimed at: `bash .ci/run` in a clean
   clone of commit ce466e2, with an empty home folder and run 029 sharing the
   machine, passed in 97 minutes; `bench` and `coverage` passed after 48
@@ -182,7 +185,8 @@ The test command, which CI runs:
     make test
 
 It runs the model tests, the test of the sign-off driver's verdict logic
-with stub commands, `signoff run signoff/hmc.toml --only
+with stub commands, the own RTL checks in Icarus (`make reset-edge` and
+`make hreset-wait`), `signoff run signoff/hmc.toml --only
 lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with the floorplan and scan check and `signoff run --early` on the
 placed database.
