@@ -48,7 +48,8 @@ The specification (Clocks and resets, Resets of one domain alone, Stream
 builder, Output FIFO, Revisions) and the interface document describe the
 result, and the review table holds each fault with its fix and cover (26 to
 39). The reason for each RTL change is in run 029's record. The last commit
-that changed `rtl/` is 69522c8. The bench gains two runs, `reset_edges` and
+that changed `rtl/` is ce466e2, which rewrote the stream builder's credit
+loop for Icarus; Yosys proves its builder equal to that of 69522c8. The bench gains two runs, `reset_edges` and
 `reset_spacing`, which fail on A1's RTL (123 to 140 errors on two seeds
 each) and pass on B0's.
 
@@ -150,12 +151,27 @@ Open:
   credit loop in the stream builder; commit ce466e2 rewrites it (proved
   equal by Yosys), and these steps must be run from that commit on run
   029's databases
-- three mutants survive the bench (`mutants` at commit ce466e2, as many
-  as the limits allow to survive): `core_rst_n` stuck at 1 in the reset of
-  `DROPPED` (`rtl/hmc_regs.sv` line 205), `bank_write` of lane 2's bank 2
-  stuck at 1 (`rtl/hmc_event_buffer.sv` line 138), and `~core_acknowledge`
-  inverted in the core side's capture of a register request
-  (`rtl/hmc_regs.sv` line 185). Each wants a better test; none was written
+- three mutants survive the bench (`mutants` at commit ce466e2, against
+  up to four and six that the limits allow). No better test was written: reasoning
+  from the RTL, not a proof, finds none of them visible at the ports in
+  mode `func`:
+  - `core_rst_n` stuck at 1 in the reset of the dropped-record count
+    (`rtl/hmc_regs.sv` line 205): the count then follows the packers' drop
+    flags, which the same reset clears at its first edge, and a core reset
+    lasts at least two edges, so the count is 0 when the domain leaves
+    reset. In test mode the synchronizers pass the port through and a reset
+    can last one edge; the bench does not time such a reset against a
+    dropped record
+  - `bank_write` of lane 2's bank 2 stuck at 1 (`rtl/hmc_event_buffer.sv`
+    line 138): each read of that bank also writes the bank's last written
+    word into the row being read, and the macro returns the old word in a
+    write cycle. A row is written again before it is next read
+  - `~core_acknowledge` inverted in the core side's capture of a register
+    request (`rtl/hmc_regs.sv` line 185): the capture comes one cycle later
+    and repeats until the request falls, so a read takes its value, and a
+    clear takes effect, at a later edge of the same wait, which the
+    interface document allows. It also lets the held value change while
+    `hclk` takes it, which RTL simulation does not show
 - CI's time against the 20 minutes aimed at: `bash .ci/run` in a clean
   clone of commit ce466e2, with an empty home folder and run 029 sharing the
   machine, passed in 97 minutes; `bench` and `coverage` passed after 48
