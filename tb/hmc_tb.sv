@@ -3780,6 +3780,102 @@ module hmc_tb;
   int unsigned seed;
   real period_ns;
 
+  // Each test runs in a process of its own, started by the main process once
+  // the block is out of reset, so that the simulator builds each test as a
+  // function of its own rather than one function for the whole bench. The
+  // test sits inside an if, which keeps the simulator from splitting it at
+  // a fork.
+  int run_code = -1;
+  bit test_finished = 1'b0;
+
+  function automatic int test_code(string name);
+    case (name)
+      "workload": return 0;
+      "ready": return 1;
+      "limits": return 2;
+      "resets": return 3;
+      "registers": return 4;
+      "revision": return 5;
+      "testmode": return 6;
+      "reset_edges": return 7;
+      "reset_spacing": return 8;
+      default: return -1;
+    endcase
+  endfunction
+
+  initial begin
+    wait (run_code == 0);
+    if (run_code == 0) begin
+      test_workload();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 1);
+    if (run_code == 1) begin
+      test_ready();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 2);
+    if (run_code == 2) begin
+      test_limits();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 3);
+    if (run_code == 3) begin
+      test_resets();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 4);
+    if (run_code == 4) begin
+      test_registers();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 5);
+    if (run_code == 5) begin
+      test_revision();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 6);
+    if (run_code == 6) begin
+      test_testmode();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 7);
+    if (run_code == 7) begin
+      test_reset_edges();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 8);
+    if (run_code == 8) begin
+      test_reset_spacing();
+    end
+    test_finished = 1'b1;
+  end
+
+
   // Run time limit
   initial begin
     #60000.0;
@@ -3810,18 +3906,12 @@ module hmc_tb;
 
     self_test();
     initial_reset();
-    case (test_name)
-      "workload": test_workload();
-      "ready": test_ready();
-      "limits": test_limits();
-      "resets": test_resets();
-      "registers": test_registers();
-      "revision": test_revision();
-      "testmode": test_testmode();
-      "reset_edges": test_reset_edges();
-      "reset_spacing": test_reset_spacing();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_code = test_code(test_name);
+    if (run_code < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      wait (test_finished);
+    end
 
     if (decode_failures != 0) begin
       fail($sformatf("%0d reference parts did not decode", decode_failures));

@@ -173,14 +173,13 @@ Open:
     interface document allows. It also lets the held value change while
     `hclk` takes it, which RTL simulation does not show
 - CI's time against the 20 minutes aimed at: `bash .ci/run` in a clean
-  clone of commit ce466e2, with an empty home folder and run 029 sharing the
-  machine, passed in 97 minutes; `bench` and `coverage` passed after 48
-  minutes and `mutants` after 97. The bench's main process
-  becomes one 20 MB C++ file, whose compile sets the time (the A1-era bench
-  made 16.7 MB). Verilator's `no_inline_task` cannot split it, because the
-  test tasks read the bench's variables, so the tests would have to move
-  into processes of their own; not done. The twelve runs that the sign-off
-  command allows are all used
+  clone of commit ce466e2, beside run 029, took 97 minutes, most of it in
+  compiling the bench's single process, one 20 MB C++ file. Each test now
+  runs in a process of its own, which the simulator builds as a function
+  of its own (the largest file is 5 MB): the sign-off command's `design`,
+  `bench`, `coverage` and `mutants` checks then took 18.7 minutes at `-j 3`
+  beside detailed routing, with the runs' output and the coverage and
+  mutant figures unchanged. CI has not yet been timed with this bench
 - the flow's own timing of mode `shift` reaches only 6,844 of 16,986
   register clock pins of A0 (run 027); sign-off times all of them
 - detailed routing's run time against about half of run 007's 163 minutes:
