@@ -130,6 +130,13 @@ Closed:
   part cap's count, the lane pointer, clearing writes, wait states, the
   drain figure's window and `CAP_FLAGS`
 - the global placement stage's stamp, which names its settings again
+- CI's time: `bash .ci/run` in a clean clone of commit fd27ebb, with an
+  empty home folder and a release run's detailed routing sharing the
+  machine, passed in 20.6 minutes (97 at commit ce466e2). The bench's tests
+  run in processes of their own, which the simulator builds as separate
+  functions, so its C++ build takes about 3 minutes instead of 46, with the
+  runs' output and the coverage and mutant figures unchanged. The flow
+  through placement is now the longest part of `make test`
 - review finding 39: `make hreset-wait` cuts register reads of either
   domain with `hresetn` and counts the wait states of the read that follows,
   at most 9 for a core register and 10 for a word register, within the 11
@@ -172,14 +179,6 @@ Open:
     clear takes effect, at a later edge of the same wait, which the
     interface document allows. It also lets the held value change while
     `hclk` takes it, which RTL simulation does not show
-- CI's time against the 20 minutes aimed at: `bash .ci/run` in a clean
-  clone of commit ce466e2, beside run 029, took 97 minutes, most of it in
-  compiling the bench's single process, one 20 MB C++ file. Each test now
-  runs in a process of its own, which the simulator builds as a function
-  of its own (the largest file is 5 MB): the sign-off command's `design`,
-  `bench`, `coverage` and `mutants` checks then took 18.7 minutes at `-j 3`
-  beside detailed routing, with the runs' output and the coverage and
-  mutant figures unchanged. CI has not yet been timed with this bench
 - the flow's own timing of mode `shift` reaches only 6,844 of 16,986
   register clock pins of A0 (run 027); sign-off times all of them
 - detailed routing's run time against about half of run 007's 163 minutes:
