@@ -2,23 +2,38 @@ Hit-map compressor integration
 ==============================
 
 ``hmc`` is delivered to the chip as one hard block on ASAP7, revision B0.
-It is a rectangle of 250.128 x 168.210 um that holds about 80,000 cells
-(taps and fill left out) and 20 SRAM macros, with its signal pins on the top,
-left and bottom edges, a corner left free for the chip's process monitor, and
-its supplies on the M9 straps of its own power grid. B0 keeps the floorplan,
-pins, power grid, bumps, clock structure and spare cells of revision A0,
-whose scripts build both.
+It is a rectangle of 250.074 x 168.210 um that holds 20 SRAM macros and, in
+the finished layouts of A0, about 80,000 cells (taps and fill left out). Its
+signal pins are on the top, left and bottom edges, a corner is left free for
+the chip's process monitor, and its supplies are on the M9 straps of its own
+power grid.
+
+B0 is built by the scripts and settings of revision A0, so its floorplan,
+pin order, power grid, bumps, clock structure and spare cells are made the
+same way as A0's. The scripts size the core from the synthesized cell area,
+which came out slightly smaller in run 030 (9,349.2 um2 of standard cells
+against 9,357.2 um2 in run 029). B0's outline is therefore one site
+(0.054 um) narrower than A0's 250.128 um, and the core's right edge and the
+whole keep-out lie 0.054 um further left. The height, the size of the
+keep-out and every signal pin are as in A0.
 
 Figures name the run that produced them. Runs up to 028 were made on
-revision A0, and run 029 on B0. Where a section gives an A0 figure, B0's
-own figure is in run 029's record and in the README's table of targets; the
-two differ by the new layout's placement and routing, not by the plan.
+revision A0, and runs 029 and 030 on B0, of which run 029 still had A0's
+outline. The outline, keep-out and pin figures below are from the placed
+database of run 030, and the later sections give run 030's figures wherever
+that run has produced them. Some later sections still give A0 figures, each
+named with its run: Constraints at the ports (the ``mx_valid`` example),
+Late-kit ECO (the ECO's sign-off run) and Revision B0 (the arrival
+and hold of ``haddr[1:0]``). B0's own figures for those are in run 030's
+record and in the Targets table of the emmer-hmc overview, and they differ
+from A0's by the new layout's placement and routing.
 
 Outline and placement
 ---------------------
 
 The origin is the lower-left corner of the outline. The core, which holds the
-rows and macros, is inset by 2.16 um on every side.
+rows and macros, is inset by 2.16 um on every side. The outline, core and
+keep-out in the table are those of run 030.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +41,11 @@ rows and macros, is inset by 2.16 um on every side.
    * - Item
      - Value
    * - Outline
-     - 250.128 x 168.210 um, 42,074 um2
+     - 250.074 x 168.210 um, 42,065 um2
    * - Core
-     - (2.160, 2.160) to (247.968, 166.050) um
+     - (2.160, 2.160) to (247.914, 166.050) um
    * - Keep-out
-     - (203.418, 0.000) to (250.128, 47.250) um
+     - (203.364, 0.000) to (250.074, 47.250) um
    * - Layers used by the block
      - M2 to M7 for signals, M1 and M2 rails and M5 to M9 straps for the power grid
    * - Orientation
@@ -38,7 +53,7 @@ rows and macros, is inset by 2.16 um on every side.
 
 The block must never be turned by 90 degrees, because the fins and gates of
 its cells and macros must run the same way as those of the rest of the chip.
-The views describe it in R0. Every signal pin is centred on one
+The views describe it in R0. In run 030 every signal pin is centred on one
 of the kit's stock tracks, which lie 0.012 um plus a multiple of 0.048 um from
 the origin on M4 (rows) and on M5 (columns). In R0 you keep the pins on your
 own tracks by putting the origin on a multiple of 0.048 um in both
@@ -55,27 +70,34 @@ Keep-out
 The bottom-right corner is kept free for the process monitor. The
 specification's floorplan section sizes it at W/6 + 5 um by H/4 + 5 um, and the
 flow snaps it outwards to the site and row grid, which gives 46.710 x 47.250 um
-.
-It holds no cell, no macro and no shape below M5. The rows that reach it, and
-the row just above it, end at its left edge, and the flow blocks M1 to M4 over
-it. The GDS of run 022 was read with KLayout for shapes inside it. Only
-M5 to M9, V5 to V8, the pin shapes of the M8 and M9 supply straps and the
-die area layer (235/0) appear there. The DEF of the same run has signal
-wires of 63 nets on M5, 64 on M6 and one on M7 across the keep-out, and
-none below M5. Together with the power straps on M5 to M9 they leave the
-keep-out open only on M4 and below, where your monitor and its wiring must
-stay. The abstract leaves
-the keep-out open on M1 to M4 and on the threshold-voltage layers, and
-obstructs it from M5 up.
+in run 030, the same size as in A0. It holds no cell, no macro and no shape
+below M5. The rows that reach it, and the row just above it, end at its left
+edge, and the flow blocks M1 to M4 over it. In the placed database of run 030
+the only shapes inside it are the supply straps and vias of M5 to M9.
+
+The final GDS of run 030 was read with KLayout for shapes inside the
+keep-out. Only M5 to M9, V5 to V8, the pin shapes of the M8 and M9 supply
+straps and the die area layer (235/0) appear there. The final DEF of the same
+run has signal wires of 105 nets on M5, 110 on M6 and 7 on M7 across the
+keep-out (110 nets in all), and none below M5. The GDS and DEF of the
+late-kit ECO of run 030 give the same result. Together with the power straps
+on M5 to M9 these wires leave the keep-out open only on M4 and below, where
+your monitor and its wiring must stay. In A0 (run 022) the same layers
+appeared, with signal wires of 63 nets on M5, 64 on M6 and one on M7.
+
+The abstract leaves the keep-out open on M1 to M4 and on the
+threshold-voltage layers, and obstructs it from M5 up.
 
 Pins
 ----
 
 The signal pins are placed by function. Positions are pin centres along the
-edge, in um from the origin. Pins on the left edge are 0.084 x 0.024 um on M4
-(0.096 um deep for the clocks), and pins on the top and bottom edges are
-0.024 x 0.084 um on M5. Pins stand 0.192 um apart or more, apart from the
-neighbours of each clock pin, which are 0.096 um from it.
+edge, in um from the origin, measured on run 030, and they equal A0's. Pins
+on the left edge are 0.084 x 0.024 um on M4 (0.096 um deep for the clocks),
+and pins on the top and bottom edges are 0.024 x 0.084 um on M5. Neighbouring
+pins on an edge stand 0.192 um apart or more. The exceptions are the two pins
+beside ``core_clk`` (``scan_out[6]`` and ``scan_out[0]``), which are 0.096 um
+from it. ``hclk`` and ``word_clk`` stand at least 16.8 um from any other pin.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +185,7 @@ nominal. Its grid is built by stage, each stage set by its own group of
    :header-rows: 1
 
    * - Stage
-     - Layers in run 022
+     - Layers in run 030
      - Settings
    * - Rails along the rows
      - M1, M2, 0.018 um
@@ -186,14 +208,16 @@ nominal. Its grid is built by stage, each stage set by its own group of
      - ``PDN_CUT_PITCH_*``
 
 The table was checked against ``flow/config.mk`` and ``flow/pdn.tcl`` as
-they stand, which are those that built run 022. The grid was sized from a
-layer-by-layer analysis of where the static drop is lost (run 010). On the
-final database of run 022 the sign-off command's static analysis gives
-1.96% of drop on VDD and 2.27% on VSS, against the
-specification's 3% per rail, at 121.18 mW in all at the typical
-corner. Take the pin shapes from
-the abstract. Each M9 strap runs the full height of the block and is a pin of
-its net, and the M8 straps end in pins on the left and right edges.
+they stand, which built both run 022 and run 030. The strap widths in the
+final DEF of run 030 are those of the table (0.018 um rails, 0.12 um on M5,
+0.16 and 0.288 um on M6, 0.544 um on M7 and 1.9 um on M8 and M9). The grid
+was sized from a layer-by-layer analysis of where the static drop is lost
+(run 010). On the final database of run 030 the sign-off command's
+static analysis gives 1.96% of drop on VDD and 2.10% on VSS, against the
+specification's 3% per rail, at 121.91 mW in all at the typical corner.
+Take the pin shapes from the abstract. Each M9 strap runs the full height of
+the block and is a pin of its net, and the M8 straps end in pins on the left
+and right edges.
 
 Bump map
 ~~~~~~~~
@@ -205,7 +229,8 @@ and 7 VSS bumps stand over the block. Each bump is a 16 um pad and feeds the
 M9 strap of its net nearest its centre, at points 2 um apart over the pad's
 height. The table gives the sign-off configuration's bump feed points as
 they stand. ``make bumps`` derived the same points from the final database
-of run 022. The straps fed move with the grid, and the bumps do not.
+of run 030 (``build/hmc/reports/hmc.bumps.toml``), as it did from that of
+run 022. The straps fed move with the grid, and the bumps do not.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +299,8 @@ relation between them, but ``core_clk`` and ``word_clk`` must each keep to the
 lowest frequency in the table, and no clock may stop while the block is in
 use. The insertion delays are the mean arrival at the registers
 and the spread of all registers, from ``make clocks`` on the final database
-of run 022.
+of run 030 with its SPEF. The register counts are the clock report's sinks
+of run 030, which include the two flops of every spare group.
 
 .. list-table::
    :header-rows: 1
@@ -290,28 +316,29 @@ of run 022.
      - 900.9 ps (1.11 GHz)
      - 40% of ``hclk`` (100 MHz)
      - 27.1 ps
-     - 16,255
-     - 363.3 ps (325.9 to 411.3)
-     - 225.5 ps (209.4 to 260.8)
+     - 16,400
+     - 373.4 ps (354.6 to 448.7)
+     - 230.9 ps (215.2 to 287.8)
    * - ``word_clk``
      - 2.5 ns (400 MHz)
      - 40% of ``hclk`` (100 MHz)
      - 75 ps
-     - 504
-     - 222.5 ps (210.2 to 231.4)
-     - 144.5 ps (134.3 to 152.0)
+     - 514
+     - 273.4 ps (237.4 to 307.6)
+     - 192.1 ps (154.0 to 225.4)
    * - ``hclk``
      - 4.0 ns (250 MHz)
      -
      - 120 ps
-     - 61
-     - 164.9 ps (150.7 to 173.8)
-     - 108.3 ps (96.7 to 115.2)
+     - 63
+     - 152.5 ps (136.8 to 168.9)
+     - 96.8 ps (85.1 to 111.2)
 
 Hold uncertainty is 8 ps on every clock. The 20 SRAM macros are clocked by
-``core_clk`` on the register tree, between 4 ps and 26 ps after
-its mean at SS. The timing models carry the insertion of each clock pin as its
-minimum and maximum clock-tree path, so your clock tree can balance the
+``core_clk`` on the register tree. In run 030 their clock pins lie between 3
+ps before and 24 ps after its mean at SS, and between 3 ps before and 18 ps
+after it at FF. The timing models carry the insertion of each clock pin as
+its minimum and maximum clock-tree path, so your clock tree can balance the
 block's pins against your own registers, and your timing must use propagated
 clocks for the models' arcs to hold.
 
@@ -418,21 +445,20 @@ under 10 fF, or time the difference yourself. The timing models are written
 without the driver, so that your timing counts your own driver once.
 
 The models give the block's side of each budget at each corner. At SS, for
-example, ``mx_valid`` may rise up to 49 ps and fall up to 63 ps after
-``core_clk`` reaches the block's pin and must hold for 219 ps after it, and
-``mx_ready`` changes 724 ps after that edge at 10 fF (the views of run 022,
-with the input figures timed on ``hmc_SS.lib`` alone in
-OpenSTA). These
-figures include the block's clock insertion, which is why your registers on
-the matrix bus must be clocked close to the block's mean arrival and not at
-its clock pin.
+example, the late model of run 030 has ``mx_ready`` change 760 ps after
+``core_clk`` reaches the block's pin, at 10 fF. The input example is still
+A0's. In the views of run 022, timed on that run's SS model alone in
+OpenSTA, ``mx_valid`` could rise up to 49 ps and fall up to 63 ps after that
+edge and had to hold for 219 ps after it. These figures include the block's
+clock insertion, which is why your registers on the matrix bus must be
+clocked close to the block's mean arrival and not at its clock pin.
 
 Scan and test mode
 ------------------
 
 Full scan has 16 chains, each between ``scan_in[i]`` and ``scan_out[i]``. The
 scan flops have only an inverting output, so some chains invert. Lengths and
-inversions are from the chain report of run 022, and in that run
+inversions are from the chain report of run 030, and in that run
 ``make scan-sim`` shifted every chain of the final netlist at its recorded
 length and inversion and passed.
 
@@ -443,31 +469,32 @@ length and inversion and passed.
      - Clock
      - Flops a chain
      - Inverting
-   * - 0, 4, 9
-     - ``core_clk``
-     - 1,160
-     - no
-   * - 1 to 3, 5 to 8, 10 to 13
+   * - 0, 7
      - ``core_clk``
      - 1,161
      - yes
+   * - 1 to 6, 8 to 13
+     - ``core_clk``
+     - 1,162
+     - no
    * - 14
      - ``word_clk``
-     - 500
+     - 496
      - no
    * - 15
      - ``hclk``
      - 57
      - yes
 
-The chains hold 16,808 flops. The reset synchronizer flops and the spare
-flops are the only flops outside them. To shift, hold ``scan_en`` and ``test_mode`` at 1 and run
-all three clocks at 100 MHz. Capture uses the functional clocks with
-``scan_en`` at 0. ``test_mode`` holds every SRAM chip enable low, so that
-shifting writes nothing, and hands the resets to the tester. After test, and
-before functional traffic, reset the core and word domains, because the
-buffers and their accounting no longer agree (the specification's modes
-section). In functional use tie ``scan_en`` and ``test_mode`` to 0.
+The chains hold 16,819 flops in run 030. The reset synchronizer flops and
+the spare flops are the only flops outside them. To shift, hold ``scan_en``
+and ``test_mode`` at 1 and run all three clocks at 100 MHz. Capture uses the
+functional clocks with ``scan_en`` at 0. ``test_mode`` holds every SRAM chip
+enable low, so that shifting writes nothing, and hands the resets to the
+tester. After test, and before functional traffic, reset the core and word
+domains, because the buffers and their accounting no longer agree (the
+specification's modes section). In functional use tie ``scan_en`` and
+``test_mode`` to 0.
 
 Spare cells
 -----------
@@ -495,11 +522,10 @@ The block holds 16 ``fakeram_256x64`` (four banks for each lane) and 4
 ``fakeram7_64x28`` (one index for each lane). Their supply pins are on M4 and
 are joined by the block's own straps on M5, M6 and M7, so you connect
 nothing to them. The power and IR analyses count each macro at the power of
-its typical Liberty model under the workload, about 3.1 mW each and 62.7 mW
-for the 20 in run 022, and add the fixed 1.6 mW for each
-``fakeram_256x64`` and 0.4 mW for each ``fakeram7_64x28`` that the
-specification's power section gives (27.2 mW). That makes 89.9 mW of the
-121.18 mW total.
+its typical Liberty model under the workload, about 3.1 mW each, and add
+the fixed 1.6 mW for each ``fakeram_256x64`` and 0.4 mW for each
+``fakeram7_64x28`` that the specification's power section gives (27.2 mW).
+In run 030 that makes 89.9 mW of the 121.91 mW total.
 
 Hand-off views
 --------------
@@ -564,8 +590,8 @@ for min analysis. In OpenSTA that is::
    read_liberty -max hmc_SS_late.lib
    read_liberty -min hmc_SS_early.lib
 
-The late library alone is optimistic for hold, by up to 145.1 ps at SS and
-71.7 ps at FF on the early clock-to-output. Both libraries carry
+The late library alone is optimistic for hold, by up to 352.9 ps at SS and
+218.1 ps at FF on the early clock-to-output in run 030. Both libraries carry
 the same setup and hold checks at the inputs.
 
 ``make views`` times the block flat on its final database and SPEF at each
@@ -587,32 +613,32 @@ derate at your side, because the block's figures include its 5% OCV.
      - FF
      - Delivered models
    * - Late clock-to-output
-     - 22.1 ps under to 80.5 ps over
-     - 17.0 under to 48.2 over
-     - 13.9 under to 30.2 over
-     - 0.99 to 1.01 ps over, every output
+     - 20.7 ps under to 79.6 ps over
+     - 15.0 under to 47.3 over
+     - 13.4 under to 30.4 over
+     - 1.00 to 1.01 ps over, every output
    * - Early clock-to-output
-     - 44.5 to 145.1 ps over
-     - 31.1 to 97.0 over
-     - 23.9 to 71.7 over
-     - 1.00 to 1.01 ps under
+     - 42.9 to 352.9 ps over
+     - 29.7 to 270.6 over
+     - 22.1 to 218.1 over
+     - 0.99 to 1.00 ps under
    * - Input setup slack
-     - 13.9 to 186.7 ps over
-     - 10.3 to 146.4 over
-     - 8.3 to 120.4 over
-     - 0.99 to 1.01 ps under, every input
+     - 11.4 to 180.9 ps over
+     - 8.3 to 139.6 over
+     - 6.5 to 114.2 over
+     - 0.99 to 1.00 ps under, every input
    * - Input hold slack
-     - 11.5 to 33.7 ps over
-     - 8.9 to 24.9 over
-     - 7.0 to 19.9 over
-     - 1.00 ps under
+     - 11.4 to 32.1 ps over
+     - 8.4 to 23.8 over
+     - 6.6 to 18.9 over
+     - 0.99 to 1.00 ps under
 
 A late clock-to-output under the block's, an early one over the block's and
 a slack over the block's are on the unsafe side. The raw models were unsafe
 on every input and every early clock-to-output. These are
-from the views of run 027, over 310 clocked outputs and 383 constrained
-inputs (381 with a hold check, since ``core_rst_n`` and ``word_rst_n`` have
-none).
+from the views of run 030 (the frozen design), over 310 clocked outputs and
+385 constrained inputs (383 with a hold check, since ``core_rst_n`` and
+``word_rst_n`` have none). Their check, described below, passed.
 
 The models describe mode ``func`` only. For mode ``shift``, time the block
 flat with its netlist and SPEF, or against the scan port budgets of
@@ -638,7 +664,7 @@ The following are therefore estimates and not corner figures:
 
 * every setup and hold slack inside the block that starts or ends at an SRAM
   pin at SS or FF, and with it the block's closure on those paths
-* the macros' power, 89.9 mW of the 121.18 mW total of run 022
+* the macros' power, 89.9 mW of the 121.91 mW total of run 030
   (the typical models' power and the fixed 1.6 and 0.4 mW
   each), and with it the IR drop
 
@@ -654,40 +680,44 @@ Late-kit ECO
 The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 ``OAI333xp33`` in every flavour, and raises wire capacitance by 8% on M1 to
 M4 and 5% on M5 to M7. The frozen design holds none of the banned cells, and
-no spare cell is one of them. In release 1.1 (run 027) the ECO
-(``make latekit eco eco-count``) ran on the frozen final database with the late
-kit's extraction. Its design step repaired two nets over the slew limit with
-two buffers (``wire17834``, ``wire17835``) and one resized cell, and its
-timing step added one hold buffer (``hold17837``) and resized one cell for
-setup at SS. ``_056367_`` and ``input6039`` are the two resized cells. That is
-5 of the frozen design's 80,496 logic instances (cells with signal pins and
-macros, spares left out, ``make eco-count``), 0.0062% against
-the specification's 5%. No instance was removed or moved, no banned cell is left,
-and all 1,679 spares are as the frozen design has them. Refill took out and
-put back fill cells around the changed cells.
+no spare cell is one of them.
 
-In release 1.0 (run 025) the ECO added two buffers and resized
-five cells, 7 of 80,332 logic instances.
+In run 030 the ECO (``make latekit eco eco-count``) ran on the frozen final
+database of B0 with the late kit's extraction. Its design step changed no
+cell. Its timing step added two hold buffers (``hold17903`` and
+``hold17904``, both ``HB4xp67_ASAP7_75t_R``) and resized ``place5303`` for
+setup at SS by a threshold-voltage swap to ``BUFx10_ASAP7_75t_L``. That is 3
+of the frozen design's 79,717 logic instances (cells with signal pins and
+macros, spares left out, ``make eco-count``), 0.0038% against the
+specification's 5%. No instance was removed or moved, no banned cell is
+left, and all 1,679 spares are as the frozen design has them. Refill added
+15, removed 21 and resized 16 fill cells around the changed cells.
 
-In release 1.0 the ECO routed again the nets on the changed cells' pins, and with each
-such net of at most eight pins the other nets of its cells: 8 neighbouring
-nets in the design step and 86 in the timing step. A clock net, a net of
-more than eight pins or a net on a macro pin is not taken along. OpenROAD's
-checker then found five markers at three spots that a 6 um box around each
-also reports, and their five nets (``net3915``, ``net4137``, ``_050918_``,
-``_051243_`` and ``_051296_``) were routed once more. Markers that the small
-box does not report are left out, because the checker reports such markers
-in the frozen database too (eight in the last round, on M2 at y = 139.662 um).
-The router ended with no marker. Against the frozen DEF, the DEF of run 023
-has new wires on 104 signal nets, two of them the buffers' new output nets,
-and on no clock net.
+The ECO routes again the nets on the changed cells' pins, and with each such
+net of at most eight pins the other nets of its cells. A clock net, a net of
+more than eight pins or a net on a macro pin is not taken along. Checker
+markers that a 6 um box around each does not also report are left out,
+because the checker reports such markers in the frozen database too. In
+run 030 the timing step took 8 neighbouring nets along, and the router ended
+with no marker. Against the frozen DEF, the ECO's DEF of run 030 differs on
+13 signal nets, two of them the new buffers' nets, and on no clock net.
 
-Ports, pins, outline, grid and macros are those of the frozen design. The
-sign-off configuration's frozen check passed 4 of 4 items (logic, ports,
-pins and outline), and the supply nets, pins and macro placements of the
-two DEFs are equal, so the abstract and the bump map above hold unchanged.
+In A0 the ECO changed more. In release 1.1 (run 027) its design step
+repaired two nets over the slew limit with two buffers (``wire17834``,
+``wire17835``) and one resized cell, and its timing step added one hold
+buffer (``hold17837``) and resized one cell, 5 of 80,496 logic instances. In
+release 1.0 (run 025) it added two buffers and resized five cells, 7 of
+80,332 logic instances. That ECO took 8 neighbouring nets along in the design
+step and 86 in the timing step, routed five nets once more after the checker
+found five markers at three spots, and left new wires on 104 signal nets of
+the DEF of run 023.
 
-Timing in mode ``func``, each after extraction with its kit:
+Ports, pins, outline, grid and macros are those of the frozen design. In
+run 030 the outline, the supply nets, the pins and the macro placements of
+the frozen and the ECO's DEF are equal, so the abstract and the bump map
+above hold unchanged.
+
+Timing in mode ``func`` of run 030, each after extraction with its kit:
 
 .. list-table::
    :header-rows: 1
@@ -695,22 +725,25 @@ Timing in mode ``func``, each after extraction with its kit:
    * - Database
      - Setup at SS
      - Hold at FF
-   * - frozen, run 022, installed kit
-     - +16.1 ps
-     - +4.2 ps
-   * - frozen, run 022, late kit
-     - -0.17 ps
-     - +3.79 ps
-   * - after the ECO, run 023, late kit
-     - +6.17 ps
-     - +4.16 ps
+   * - frozen, installed kit
+     - +16.27 ps
+     - +4.11 ps
+   * - frozen, late kit
+     - +5.67 ps
+     - +3.65 ps
+   * - after the ECO, late kit
+     - +18.24 ps
+     - +4.26 ps
 
-Setup at SS was -0.21 ps after the design step's buffer, at the start of
-setup repair. Mode ``shift`` meets setup and hold at SS and FF before and
-after the ECO. With the late kit the clock insertion of the ECO's database
-rises by 3 to 6 ps at SS and by 2 to 4 ps at FF against the frozen design
-with the installed kit (``scripts/clock_report.tcl`` run on the final
-database of run 023 with its late-kit SPEF):
+In A0 they were +16.1 and +4.2 ps on the frozen database of run 022 with
+the installed kit, -0.17 and +3.79 ps on it with the late kit, and +6.17 and
++4.16 ps after the ECO of run 023. Mode ``shift`` meets setup and
+hold at SS and FF before and after the ECO of run 030, with setup at SS
++281.97 ps and hold at FF +5.17 ps with the late kit. With the late kit the
+clock insertion of the ECO's database rises by 2.2 to 6.3 ps at SS and by
+1.4 to 4.6 ps at FF against the frozen design with the installed kit
+(``scripts/clock_report.tcl`` run on the final database of the ECO of
+run 030 with its late-kit SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -719,32 +752,34 @@ database of run 023 with its late-kit SPEF):
      - Insertion at SS (spread)
      - Insertion at FF (spread)
    * - ``core_clk``
-     - 369.3 ps (331.8 to 418.7)
-     - 229.0 ps (212.7 to 265.6)
+     - 379.5 ps (360.4 to 454.5)
+     - 234.7 ps (218.9 to 291.5)
    * - ``word_clk``
-     - 226.7 ps (214.1 to 236.4)
-     - 147.3 ps (136.8 to 154.9)
+     - 279.7 ps (242.5 to 314.9)
+     - 196.7 ps (157.5 to 231.0)
    * - ``hclk``
-     - 167.9 ps (153.3 to 177.0)
-     - 110.4 ps (98.4 to 117.5)
+     - 154.7 ps (138.5 to 171.7)
+     - 98.2 ps (86.2 to 113.1)
 
-The SRAM clock pins lie 4 ps to 27 ps after the ``core_clk``
+The SRAM clock pins lie between 3 ps before and 25 ps after the ``core_clk``
 mean at SS.
 
 The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
-Liberty files and extraction rules) on the final database of run 023
-gives SIGNOFF PASS, with 29 checks passed and 5 not applicable. It finds setup
-+6.17 ps at SS and hold +4.16 ps at FF, a clock slew of 34.2 ps at TT
-against the specification's 60 ps, a ``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a
-static IR drop of 1.96% on VDD and 2.28% on VSS at 121.49 mW, of which
-89.9 mW are the macros' estimate.
+Liberty files and extraction rules) has not yet reported on run 030. On the
+final database of run 023 (A0) it gave SIGNOFF PASS, with 29 checks passed
+and 5 not applicable. It found setup +6.17 ps at SS and hold +4.16 ps at FF,
+a clock slew of 34.2 ps at TT against the specification's 60 ps, a
+``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a static IR
+drop of 1.96% on VDD and 2.28% on VSS at 121.49 mW, of which 89.9 mW are the
+macros' estimate.
 
 ``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
-and they replace those of the frozen design. Run 024 wrote
-them and their check passed. The figures of the sections above are those of
-the frozen design's views of run 022. The late kit changes no
-cell's timing tables, only which cells may be used, so the ECO's models are
-written with the same Liberty files and the ECO's late-kit SPEF.
+and they replace those of the frozen design. Run 030 has not written them
+yet, so the model figures of Hand-off views are those of the frozen design's
+views of run 030. In A0, run 024 wrote the ECO's views and their check
+passed. The late kit changes no cell's timing tables, only which cells may
+be used, so the ECO's models are written with the same Liberty files and the
+ECO's late-kit SPEF.
 
 Revision B0
 -----------
@@ -764,8 +799,8 @@ slave differ from A0:
 low gets A0's behaviour for narrow writes of ``CTRL``. The two pins are timed
 like the rest of the AHB-Lite inputs (1,800 ps maximum, 0 ps minimum against
 ``hclk`` at the block's mean arrival), and the timing models carry their setup
-and hold arcs at every corner. Against ``hclk`` at the block's pin, the models
-of run 028 let the two bits arrive up to 3,896 ps after the edge
-at SS and ask them to hold for 97 ps at SS, 77 ps at TT and 71 ps at FF
-. That lies well inside the budget, since the block's mean
-``hclk`` arrival is about 160 ps at SS.
+and hold arcs at every corner. Against ``hclk`` at the block's pin, the A0
+models of run 028 let the two bits arrive up to 3,896 ps after the edge at SS
+and ask them to hold for 97 ps at SS, 77 ps at TT and 71 ps at FF. That lies
+well inside the budget, since the block's mean ``hclk`` arrival is 152.5 ps
+at SS in run 030.

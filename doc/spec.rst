@@ -111,9 +111,11 @@ The port list is given in the interface document. The matrix bus is
 registered at the port. Where the block sends data (output lanes, AHB read
 data), the partner's acceptance acts in the cycle it arrives. Outputs come from
 registers through one buffer, with two exceptions. ``mx_ready`` is the AND of
-its output register and the output of a ``core_clk`` reset synchronizer of
-its own, because the domain's reset net, which reaches every register of the
-domain, is too slow for the port's output budget. Each bit of ``ol_valid`` is the AND of its output register and the read side's
+its output register and the output of a ``core_clk`` reset synchronizer. The
+RTL gives it a synchronizer of its own, apart from the domain's reset net,
+which reaches every register of the domain. Synthesis merges the two
+synchronizers, since they have the same inputs, and the port met its output
+budget with the merged one in run 030. Each bit of ``ol_valid`` is the AND of its output register and the read side's
 reset, which is the AND of the ``word_clk`` synchronizer outputs of
 ``core_rst_n`` and ``word_rst_n``. Each of these outputs therefore falls
 asynchronously with its reset port and is low at every clock edge at which its

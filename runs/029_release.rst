@@ -132,3 +132,7 @@ the mutated design's bench from building. Commit ce466e2 drops the second
 seeds of ``ready`` and ``limits`` and moves the assertion into its own
 check, ``make reset-edge``.
 
+
+Run 030 replaces this run: it ran ``make signoff`` again from a clean clone
+of commit c42880e, whose RTL is that of ce466e2, and its record holds B0's
+layout and sign-off figures.

@@ -8,19 +8,23 @@ macros, and sends whole events in tag order over four 64-bit output lanes at
 400 MHz. It is built on ASAP7 as one flat block named `hmc`, with an AHB-Lite
 register slave on a 250 MHz fabric clock.
 
-![Routed layout of release 1.1 (revision A0), run 027, spare cells marked in cyan](runs/027_routed_layout.png)
+![Routed layout of release 2.0 (revision B0), run 030, spare cells marked in cyan](runs/030_routed_layout.png)
 
 This repository builds revision B0 (`ID` 0x484D4303), release 2.0: new base
 layers, with the register slave of revision A1 and the reset repairs below,
 laid out again from synthesis and taken through the late-kit ECO again.
-Release 2.0 is not signed off. Run 029, `make signoff SIGNOFF_RECORD=1` in
-a clean clone of commit 69522c8 from an empty build folder, built B0's
-frozen design through detailed routing (0 markers) with setup met at SS
-(+9.65 ps on the routed wires) and was stopped at the session's end inside
-the routed repair, while it routed the 173 hold buffers that it had added
-for hold misses of up to 16.3 ps at FF. The ECO and both sign-off runs were
-not reached. Its record, `runs/029_release.rst`, says what ran. The layout
-picture above is release 1.1's, since run 029 did not reach its picture.
+Run 030, `make signoff SIGNOFF_RECORD=1` in a clean clone of commit
+c42880e from an empty build folder and an empty home folder, built B0's
+frozen design and its late-kit ECO, and every own step passed. Its first
+sign-off run failed `crossings` on three entries of the crossing list that
+did not fit B0's netlist; the list was corrected at commit 0635613, with no
+change to the design, and the sign-off runs were made again on run 030's
+databases from this repository's folder. The frozen design gives SIGNOFF
+PASS (28 checks passed, the lock among them). The ECO's sign-off run is
+still running at this commit, so release 2.0 is not yet signed off; the ECO itself was built, its change count and own steps (`eco-scan-sim`, `eco-xcheck-netlist`) passed. Its record is `runs/030_release.rst`. The commits after
+c42880e change the tests, the bench's process structure (its twelve runs
+print the same lines), the sign-off configuration and the documents, not
+the RTL, constraints or flow.
 
 ## Release 2.0: revision B0
 
@@ -47,7 +51,7 @@ Against revision A1 (release 1.2), B0 changes:
 The specification (Clocks and resets, Resets of one domain alone, Stream
 builder, Output FIFO, Revisions) and the interface document describe the
 result, and the review table holds each fault with its fix and cover (26 to
-39). The reason for each RTL change is in run 029's record. The last commit
+39). The reason for each RTL change is in run 029's record, and run 030 laid the result out. The last commit
 that changed `rtl/` is ce466e2, which rewrote the stream builder's credit
 loop for Icarus; Yosys proves its builder equal to that of 69522c8. The bench gains two runs, `reset_edges` and
 `reset_spacing`, which fail on A1's RTL (123 to 140 errors on two seeds
@@ -77,28 +81,27 @@ the build.
 
 ## Targets
 
-The B0 column is run 029 at commit 69522c8 as far as it has run, and the
-bench, coverage and mutant figures are the sign-off command's function
-checks at commit ce466e2, whose RTL Yosys proves equal to 69522c8's. The
-1.1 columns are run 027 at commit c9bdb8e (release 1.1, revision A0). Figures
-of B0 that run 029 has not yet reached are marked as not measured.
+The B0 columns are run 030 (commit c42880e, sign-off runs at commit
+0635613 and later); the bench, coverage and mutant figures are the frozen
+design's sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release
+1.1, revision A0).
 
-| Target | Limit | B0 frozen (run 029) | Frozen 1.1 (run 027) | ECO 1.1 (run 027) |
+| Target | Limit | B0 frozen (run 030) | B0 ECO (run 030) | Frozen 1.1 (run 027) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not run yet | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 29 checks |
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +9.65 ps on the routed wires before the repair's timing step (+0.7 ps at global routing) | +15.8 ps (sign-off `slack`) | +14.8 ps (late kit) |
-| Hold at SS, TT and FF | WNS at least 0 | -16.32 ps at FF on the routed wires, before the repair's 173 hold buffers, which were being routed at the stop; +2.5 ps at FF at global routing | met in both modes; +3.3 ps at FF | +3.9 ps at FF |
-| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (152 min) | 0 | 0 |
-| Outline | 41,650 to 42,500 um2 | 250.128 x 168.210 um, 42,074 um2 (the same floorplan) | same | unchanged |
-| Cells | about 50,000; ceiling 100,000 | 62,155 synthesized | 62,588 synthesized; 82,155 placed | 3 added, 2 resized |
-| Spare cells | for a metal-only change | 75 groups, 1,725 cells, 199.0 um2, 1.84% of the logic area | 73 groups, 1,679 cells | all left as they were |
-| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | 1.0 | same RTL |
-| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | 256 | same RTL |
-| Reset behaviour | no transfer in reset; a reset of any width or spacing recovers | bench `reset_edges` and `reset_spacing` pass, and fail on A1's RTL; `make reset-edge` passes, and fails on A1's RTL | not tested | not tested |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches (CI at commit ce466e2) | 99.85% of lines, 99.64% of branches | same RTL |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%), CI at commit ce466e2 | 28 of 30, 19 of 20 | same RTL |
-| Static IR drop, SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | not measured yet | all met (run 027) | all met (run 027) |
-
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | running | SIGNOFF PASS, 28 checks |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +16.3 ps (sign-off `slack`) | +18.24 ps (flow, late kit) | +15.8 ps |
+| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | +4.26 ps at FF (flow, late kit) | +3.3 ps at FF |
+| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (138 min) and after each repair | 0 router markers | 0 |
+| Outline | 41,650 to 42,500 um2 | 250.074 x 168.210 um, 42,065 um2 | unchanged | 250.128 x 168.210 um, 42,074 um2 |
+| Cells | about 50,000; ceiling 100,000 | 61,680 synthesized (sign-off `size`); 81,376 on the final database | 2 added, 1 resized (3 of 79,717 logic instances) | 62,588 synthesized; 82,155 placed |
+| Spare cells | for a metal-only change | 73 groups, 1,679 cells, 193.7 um2, 1.75% of the logic area | all left as they were | 73 groups, 1,679 cells |
+| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | same RTL | 1.0 |
+| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | same RTL | 256 |
+| Reset behaviour | no transfer in reset; a reset of any width or spacing recovers | bench `reset_edges` and `reset_spacing` pass, and fail on A1's RTL; `make reset-edge` passes, and fails on A1's RTL | same RTL | not tested |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches | same RTL | 99.85% of lines, 99.64% of branches |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) | same RTL | 28 of 30, 19 of 20 |
+| Static IR drop | 3% per rail | 1.96% on VDD, 2.10% on VSS at 121.91 mW | not measured yet | 1.97% on VDD, 2.28% on VSS |
+| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | not measured yet | all met |
 
 ## Closed and open
 
@@ -143,21 +146,10 @@ Closed:
   and 13 that the interface document allows; it fails when given a bound of
   9 for word registers
 - releases 1.0 and 1.1, each signed off in full at its own commit (runs 025
-  and 027)
+  and 027), and release 2.0's frozen design (run 030)
 
 Open:
 
-- release 2.0: `make signoff` of B0 has to run to its end (run 029 stopped
-  inside the routed repair: the repair, finishing, the late-kit ECO and its
-  count, both sign-off runs and the own steps), and
-  its figures must be recorded in `runs/signoff.csv`, `signoff/pending`,
-  this README and the integration notes, whose figures are still those of
-  revision A0's runs
-- run 029's `xcheck`, `xcheck-netlist` and `eco-xcheck-netlist` steps would
-  fail at commit 69522c8, because Icarus cannot elaborate that commit's
-  credit loop in the stream builder; commit ce466e2 rewrites it (proved
-  equal by Yosys), and these steps must be run from that commit on run
-  029's databases
 - three mutants survive the bench (`mutants` at commit ce466e2, against
   up to four and six that the limits allow). No better test was written: reasoning
   from the RTL, not a proof, finds none of them visible at the ports in
@@ -179,13 +171,15 @@ Open:
     clear takes effect, at a later edge of the same wait, which the
     interface document allows. It also lets the held value change while
     `hclk` takes it, which RTL simulation does not show
-- the flow's own timing of mode `shift` reaches only 6,844 of 16,986
-  register clock pins of A0 (run 027); sign-off times all of them
+- the flow's own timing of mode `shift` reached only 6,844 of 16,986
+  register clock pins of A0 (run 027), because the kit's clock-gate model
+  passes no rising edge with its scan enable held; sign-off times all of
+  them. Not measured again on B0
 - detailed routing's run time against about half of run 007's 163 minutes:
-  75.8 minutes in run 027, 152 in run 029 beside two CI runs
+  75.8 minutes in run 027, 138 in run 030 beside a sign-off function run
+  and a CI run
 - the first ECO sign-off run's `rtl` failure in run 018, which did not
   repeat; its cause is not found
-- the own figures in `signoff/pending`, still those of run 027 (A0)
 
 ## Build and test
 
