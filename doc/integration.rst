@@ -2,8 +2,8 @@ Hit-map compressor integration
 ==============================
 
 ``hmc`` is delivered to the chip as one hard block on ASAP7, revision B0.
-It is a rectangle of 250.074 x 168.210 um that holds 20 SRAM macros and, in
-the finished layouts of A0, about 80,000 cells (taps and fill left out). Its
+It is a rectangle of 250.074 x 168.210 um that holds 20 SRAM macros and
+81,376 cells (taps and fill left out, run 030). Its
 signal pins are on the top, left and bottom edges, a corner is left free for
 the chip's process monitor, and its supplies are on the M9 straps of its own
 power grid.
@@ -22,9 +22,8 @@ revision A0, and runs 029 and 030 on B0, of which run 029 still had A0's
 outline. The outline, keep-out and pin figures below are from the placed
 database of run 030, and the later sections give run 030's figures wherever
 that run has produced them. Some later sections still give A0 figures, each
-named with its run: Constraints at the ports (the ``mx_valid`` example),
-Late-kit ECO (the ECO's sign-off run) and Revision B0 (the arrival
-and hold of ``haddr[1:0]``). B0's own figures for those are in run 030's
+named with its run: Constraints at the ports (the ``mx_valid`` example)
+and Revision B0 (the arrival and hold of ``haddr[1:0]``). B0's own figures for those are in run 030's
 record and in the Targets table of the emmer-hmc overview, and they differ
 from A0's by the new layout's placement and routing.
 
@@ -765,19 +764,17 @@ The SRAM clock pins lie between 3 ps before and 25 ps after the ``core_clk``
 mean at SS.
 
 The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
-Liberty files and extraction rules) has not yet reported on run 030. On the
-final database of run 023 (A0) it gave SIGNOFF PASS, with 29 checks passed
-and 5 not applicable. It found setup +6.17 ps at SS and hold +4.16 ps at FF,
-a clock slew of 34.2 ps at TT against the specification's 60 ps, a
-``core_clk`` port skew of 36.0 ps at SS against its 45.0 ps, and a static IR
-drop of 1.96% on VDD and 2.28% on VSS at 121.49 mW, of which 89.9 mW are the
-macros' estimate.
+Liberty files and extraction rules) gave SIGNOFF PASS on the final database
+of run 030, with 29 checks passed and 5 not applicable. It found setup
++18.24 ps at SS and hold +4.26 ps at FF, a clock slew of 36.1 ps against the
+specification's 60 ps, a ``core_clk`` port skew of 18.5 ps at SS against its
+45.0 ps, and a static IR drop of 1.97% on VDD and 2.11% on VSS at 122.24 mW,
+of which about 90 mW are the macros' estimate.
 
 ``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
-and they replace those of the frozen design. Run 030 has not written them
-yet, so the model figures of Hand-off views are those of the frozen design's
-views of run 030. In A0, run 024 wrote the ECO's views and their check
-passed. The late kit changes no cell's timing tables, only which cells may
+and they replace those of the frozen design. In run 030 their check passed,
+with every model figure 0.99 to 1.01 ps on the safe side of the block.
+The late kit changes no cell's timing tables, only which cells may
 be used, so the ECO's models are written with the same Liberty files and the
 ECO's late-kit SPEF.
 

@@ -13,7 +13,9 @@ ran passed. The frozen design's sign-off run failed ``crossings`` on three
 entries of the crossing list that did not fit B0's netlist, so the release
 run was stopped at 08:29, before the ECO's sign-off. The list was corrected
 (see below), and both sign-off runs were made again from the project's
-folder on this run's databases, at commits 0635613 and later.
+folder on this run's databases, at commit 0635613. The frozen design's run
+started before that commit, with its crossing list and a reason text that
+the commit then amended.
 
 Two other jobs shared the machine during detailed routing: the sign-off
 command's ``design``, ``bench``, ``coverage`` and ``mutants`` checks of the
@@ -143,7 +145,7 @@ Sign-off
 --------
 
 The frozen design's sign-off run, ``signoff run signoff/hmc.toml -j 8
---record`` from the project's folder at commit 0635613 with the build folder
+--record`` from the project's folder with the build folder
 of this run, lasted from 08:29 to 09:30, beside ``make views``:
 
 .. code-block:: text
@@ -153,8 +155,8 @@ of this run, lasted from 08:29 to 09:30, beside ``make views``:
 It passed ``lock`` against the locked limits, ``slack`` with
 ``setup_slack_ns`` 0.016267 at SS and ``hold_slack_ns`` 0.004107 at FF,
 ``ir`` with 1.96% on VDD and 2.10% on VSS at 121.91 mW (89.9 mW of it the
-macros' estimate), ``clocks`` with a ``core_clk`` skew of 94.1 ps and a
-port skew of 35.3 ps, and 71,038 timed endpoints with 32 exceptions. The
+macros' estimate), ``clocks`` with a ``core_clk`` skew of 94.1 ps and every port
+skew within its limit, and 71,038 timed endpoints with 32 exceptions. The
 bench, coverage and mutant checks ran on the bench of that commit, with a
 process a test: 99.86% of lines, 99.66% of branches, 28 of 30 mutants and
 19 of 20 in control, the same three survivors as before. ``make views``
@@ -166,5 +168,25 @@ The two ``core_clk`` reset synchronizers that the RTL keeps apart, one for
 ``mx_ready`` and one for the domain, are one in the netlist, and the
 port's output budget was met with the merged one.
 
-The ECO's sign-off run (`signoff/hmc_eco.toml`, -j 7 --record) started at 09:31 and had not ended when this record was first written; `eco-scan-sim` (SCAN PASS on 16 chains) and `eco-xcheck-netlist` (XCHECK PASS) passed beside it.
+The ECO's sign-off run, ``signoff run signoff/hmc_eco.toml -j 7 --record``
+with the late kit, lasted from 09:31 to 10:28, beside ``make eco-scan-sim``
+(SCAN PASS on 16 chains), ``make eco-xcheck-netlist`` (XCHECK PASS from
+all-zero, all-one and random flop states) and ``make eco-views`` (check
+passed, every model figure 0.99 to 1.01 ps on the safe side):
+
+.. code-block:: text
+
+   SIGNOFF PASS hmc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It passed ``frozen`` (4 of 4) and ``slack`` with ``setup_slack_ns``
+0.018236 at SS and ``hold_slack_ns`` 0.004264 at FF with the late kit,
+``ir`` with 1.97% on VDD and 2.11% on VSS at 122.24 mW, ``clocks`` with a
+clock slew of 36.1 ps against 60 ps and a ``core_clk`` port skew of 18.5
+ps against 45.0 ps, and ``eco_changed_pct`` 0.0048638. Both runs wrote
+their figures to ``runs/signoff.csv``, which is committed with this record.
+
+Not run: ``make signoff`` from end to end at a commit after the crossing
+list's correction. Every step that it runs has passed on this run's
+databases, the build steps at c42880e and the sign-off runs and the
+``views`` step at 0635613, whose changes touch no input of the build.
 

@@ -280,11 +280,11 @@ record of each run is in this folder under the run's number.
      - 0 after seven iterations
      - 20,666 synthesized (62,155 cells)
    * - 030
-     - c42880e, clean clone; sign-off runs at 0635613 and later
+     - c42880e, clean clone; sign-off runs at 0635613
      - revision B0, release 2.0: ``make signoff SIGNOFF_RECORD=1`` built the frozen design and the ECO, own steps passed; first sign-off failed ``crossings`` on the list, then SIGNOFF PASS after its correction
-     - +16.3 (SS, sign-off); ECO +18.2 (SS, late kit, flow)
+     - +16.3 (SS, sign-off); ECO +18.2 (SS, late kit, sign-off)
      - 0.0
-     - +4.1 FF (sign-off); ECO +4.3 FF (flow)
+     - +4.1 FF; ECO +4.3 FF (sign-off)
      - 0
      - 0 router markers
      - 81,376 cells with 1,679 spares; ECO 3 changed

@@ -20,8 +20,12 @@ sign-off run failed `crossings` on three entries of the crossing list that
 did not fit B0's netlist; the list was corrected at commit 0635613, with no
 change to the design, and the sign-off runs were made again on run 030's
 databases from this repository's folder. The frozen design gives SIGNOFF
-PASS (28 checks passed, the lock among them). The ECO's sign-off run is
-still running at this commit, so release 2.0 is not yet signed off; the ECO itself was built, its change count and own steps (`eco-scan-sim`, `eco-xcheck-netlist`) passed. Its record is `runs/030_release.rst`. The commits after
+PASS (28 checks passed, the lock among them). The late-kit ECO gives
+SIGNOFF PASS (29 checks passed, among them `frozen` and the lock), so
+release 2.0 is signed off. Its record is `runs/030_release.rst`. `make signoff`
+has not been run from end to end since the correction; run 030's build
+steps ran at c42880e and its sign-off runs at 0635613, whose
+changes since c42880e touch no design input. The commits after
 c42880e change the tests, the bench's process structure (its twelve runs
 print the same lines), the sign-off configuration and the documents, not
 the RTL, constraints or flow.
@@ -82,15 +86,15 @@ the build.
 ## Targets
 
 The B0 columns are run 030 (commit c42880e, sign-off runs at commit
-0635613 and later); the bench, coverage and mutant figures are the frozen
+0635613); the bench, coverage and mutant figures are the frozen
 design's sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release
 1.1, revision A0).
 
 | Target | Limit | B0 frozen (run 030) | B0 ECO (run 030) | Frozen 1.1 (run 027) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | running | SIGNOFF PASS, 28 checks |
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +16.3 ps (sign-off `slack`) | +18.24 ps (flow, late kit) | +15.8 ps |
-| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | +4.26 ps at FF (flow, late kit) | +3.3 ps at FF |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +16.3 ps (sign-off `slack`) | +18.2 ps (late kit) | +15.8 ps |
+| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | met in both modes; +4.3 ps at FF | +3.3 ps at FF |
 | Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (138 min) and after each repair | 0 router markers | 0 |
 | Outline | 41,650 to 42,500 um2 | 250.074 x 168.210 um, 42,065 um2 | unchanged | 250.128 x 168.210 um, 42,074 um2 |
 | Cells | about 50,000; ceiling 100,000 | 61,680 synthesized (sign-off `size`); 81,376 on the final database | 2 added, 1 resized (3 of 79,717 logic instances) | 62,588 synthesized; 82,155 placed |
@@ -100,8 +104,8 @@ design's sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release
 | Reset behaviour | no transfer in reset; a reset of any width or spacing recovers | bench `reset_edges` and `reset_spacing` pass, and fail on A1's RTL; `make reset-edge` passes, and fails on A1's RTL | same RTL | not tested |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches | same RTL | 99.85% of lines, 99.64% of branches |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) | same RTL | 28 of 30, 19 of 20 |
-| Static IR drop | 3% per rail | 1.96% on VDD, 2.10% on VSS at 121.91 mW | not measured yet | 1.97% on VDD, 2.28% on VSS |
-| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | not measured yet | all met |
+| Static IR drop | 3% per rail | 1.96% on VDD, 2.10% on VSS at 121.91 mW | 1.97% on VDD, 2.11% on VSS at 122.24 mW | 1.97% on VDD, 2.28% on VSS |
+| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | all met (sign-off; `make eco-views` check passed) | all met |
 
 ## Closed and open
 
@@ -146,10 +150,14 @@ Closed:
   and 13 that the interface document allows; it fails when given a bound of
   9 for word registers
 - releases 1.0 and 1.1, each signed off in full at its own commit (runs 025
-  and 027), and release 2.0's frozen design (run 030)
+  and 027), and release 2.0, revision B0, frozen design and late-kit ECO
+  (run 030)
 
 Open:
 
+- `make signoff` from end to end at a commit after the crossing list's
+  correction: run 030 ran every step that it runs, the build at c42880e
+  and the sign-off runs at 0635613, but not as one run
 - three mutants survive the bench (`mutants` at commit ce466e2, against
   up to four and six that the limits allow). No better test was written: reasoning
   from the RTL, not a proof, finds none of them visible at the ports in
