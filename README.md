@@ -139,7 +139,8 @@ Closed:
 - the global placement stage's stamp, which names its settings again
 - CI's time: `bash .ci/run` in a clean clone of commit fd27ebb, with an
   empty home folder and a release run's detailed routing sharing the
-  machine, passed in 20.6 minutes (97 at commit ce466e2). The bench's tests
+  machine, passed in 20.6 minutes (97 at commit ce466e2), and in a clean
+  clone of commit 05b83f3, alone on the machine, in 13.9 minutes. The bench's tests
   run in processes of their own, which the simulator builds as separate
   functions, so its C++ build takes about 3 minutes instead of 46, with the
   runs' output and the coverage and mutant figures unchanged. The flow
