@@ -586,12 +586,14 @@ read sides request. Then, in one cycle, it frees the current event if that
 event has issued a frame and counts it in ``DISCARDED`` (a current event that has
 issued nothing is kept and sent whole later), moves each FIFO write pointer
 back to its read pointer, sets the stripe pointer to 0 and raises the
-acknowledge. It holds the acknowledge until every request has fallen and its
-copy of the word reset is low, and then resumes issuing. If its copy of the
-word reset rises while it holds the acknowledge, that reset is a new one, which
-every read side will ask to flush, so the builder drains again and waits for
-the requests instead of issuing. After a core reset the builder starts by
-draining, so it issues nothing before the first flush.
+acknowledge. It holds the acknowledge until it has seen every request fallen
+and its copy of the word reset low. In the next cycle it drops the
+acknowledge and reads the read sides' synchronized waits, which tell it
+whether each read side took this flush as its answer (see Output FIFO). It
+resumes issuing only if every read side took it. A read side that still waits
+had a reset after it asked and asks again, so the builder then drains again
+and waits for the requests instead of issuing. After a core reset the builder
+starts by draining, so it issues nothing before the first flush.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -609,18 +611,23 @@ transfer, so a count rises one word cycle after its frame left.
 
 After any reset of the read side (word or core reset) the read side needs a
 flush, and it asks the builder for it with a four-phase request and
-acknowledge handshake. Once its synchronized reset has ended and the
-synchronized acknowledge is low, it raises its request. When it sees the
-acknowledge high it drops the request and, if no reset came since it raised
-the request, resumes reading two word cycles later. The extra cycle lets the
-write pointer, which moved with the acknowledge, pass its synchronizer. If a
-reset came in between, the read side waits for the acknowledge to fall and
-asks again. Until it resumes, ``ol_valid`` stays low. Each reset of the read
-side sets its need for a flush and stops its reads at the reset's first edge.
-The request itself is cleared by the core reset alone, which also drops the
-request that the builder sees at once, so that the builder, which may leave its own reset before the read side
-takes its first reset edge, never answers a request left from before the
-reset.
+acknowledge handshake. The reset stops its reads and raises its wait for a
+flush at once. Its need for a flush and its request are cleared by the core
+reset alone and see the reset only through the read sides' shared two-flop
+copy (see Clocks and resets): the copy sets the need, and once the copy has
+fallen again, two word cycles after the synchronized reset has ended, and the
+synchronized acknowledge is low, the read side raises its request. When it
+sees the acknowledge high it drops the request. If no reset came since it
+raised the request, it takes the acknowledge as its answer: its wait falls in
+the same edge, and it resumes reading two word cycles later. The extra cycle
+lets the write pointer, which moved with the acknowledge, pass its
+synchronizer. If a reset came in between, its wait stays high, and it asks
+again once the acknowledge has fallen. The builder sees each wait through a
+two-flop synchronizer, ORed with the read side's reset so that a reset reaches
+it at once. Until the read side resumes, ``ol_valid`` stays low. The core
+reset also drops the request that the builder sees at once, so that the
+builder, which may leave its own reset before the read side takes its first
+reset edge, never answers a request left from before the reset.
 
 Registers
 ~~~~~~~~~

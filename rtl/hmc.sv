@@ -224,6 +224,7 @@ module hmc #(
   logic [3:0][3:0]  fifo_read_pointer;
   logic             fifo_rewind;
   logic [3:0]       flush_requested;
+  logic [3:0]       flush_waiting;
   logic             flush_acknowledge;
   logic             event_discarded;
 
@@ -248,6 +249,7 @@ module hmc #(
     .fifo_read_pointer (fifo_read_pointer),
     .fifo_rewind       (fifo_rewind),
     .flush_requested   (flush_requested),
+    .flush_waiting     (flush_waiting),
     .flush_acknowledge (flush_acknowledge),
     .word_reset        (word_reset_seen_core),
     .event_discarded   (event_discarded)
@@ -265,6 +267,7 @@ module hmc #(
       .rewind            (fifo_rewind),
       .flush_acknowledge (flush_acknowledge),
       .flush_requested   (flush_requested[out]),
+      .flush_waiting     (flush_waiting[out]),
       .read_pointer      (fifo_read_pointer[out]),
       .read_clk          (word_clk),
       .read_rst_n        (read_rst_n_word),

@@ -8,6 +8,7 @@ module hmc_async_fifo (
   input  logic        rewind,
   input  logic        flush_acknowledge,
   output logic        flush_requested,
+  output logic        flush_waiting,
   output logic [3:0]  read_pointer,
 
   input  logic        read_clk,
@@ -108,6 +109,21 @@ module hmc_async_fifo (
     .q   (flush_requested)
   );
 
+  // Synchronize the wait for a flush, which tells the builder whether a read
+  // side that dropped its request took the answer. The read reset raises it
+  // at once, ahead of the reset's first read_clk edge, so that the builder
+  // sees a reset no later than through its own copy of the word reset.
+  logic wait_kept;
+  logic flush_wait;
+
+  assign wait_kept = flush_wait | ~read_rst_n;
+
+  hmc_sync wait_sync (
+    .clk (write_clk),
+    .d   (wait_kept),
+    .q   (flush_waiting)
+  );
+
   // Synchronize the write pointer with the flush acknowledge, which the
   // builder raises in the cycle of the rewind
   hmc_sync #(.WIDTH(5)) write_sync (
@@ -117,35 +133,45 @@ module hmc_async_fifo (
   );
 
   // Ask for a flush after every reset of the read side, and read again only
-  // after a flush that answers a request raised out of reset since. The
-  // read reset sets the need and the wait, which it owns. The request is
-  // cleared by the core reset alone, so it sees the word reset only through
-  // the need and through read_reset_seen, whose assertion is synchronous to
-  // read_clk.
+  // after a flush that answers a request raised once that reset had ended.
+  // The need and the request are cleared by the core reset alone and see
+  // the read reset only through read_reset_seen, whose assertion is
+  // synchronous to read_clk, so the request rises only once the reset has
+  // ended and its copy has fallen. The wait, the answer and the live flag
+  // are cleared by the read reset. The live flag is still low in the first
+  // edge after the reset, where read_reset_seen may not yet have risen when
+  // the reset began close to an edge, so no answer is taken there.
   logic flush_need;
   logic flush_raise;
+  logic flush_take;
   logic flush_answered;
-  logic flush_wait;
+  logic read_live;
 
   assign flush_raise = flush_need & ~read_reset_seen & ~flush_request & ~acknowledge_sync;
-
-  always_ff @(posedge read_clk) begin
-    if (!pointer_rst_n || !read_rst_n) begin
-      flush_need <= 1'b1;
-      flush_answered <= 1'b0;
-      flush_wait <= 1'b1;
-    end else begin
-      flush_need <= flush_need & ~flush_raise;
-      flush_answered <= flush_request & acknowledge_sync & ~flush_need;
-      flush_wait <= flush_need | (flush_wait & ~flush_answered);
-    end
-  end
+  assign flush_take = read_live & flush_request & acknowledge_sync & ~flush_need & ~read_reset_seen;
 
   always_ff @(posedge read_clk) begin
     if (!pointer_rst_n) begin
+      flush_need <= 1'b1;
       flush_request <= 1'b0;
     end else begin
+      flush_need <= read_reset_seen | (flush_need & ~flush_raise);
       flush_request <= flush_raise | (flush_request & ~acknowledge_sync);
+    end
+  end
+
+  // A read side drops its request in the edge that takes the answer, and
+  // its wait falls in that edge too, so that the builder can tell an answer
+  // taken from one refused after a later reset
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_live <= 1'b0;
+      flush_answered <= 1'b0;
+      flush_wait <= 1'b1;
+    end else begin
+      read_live <= 1'b1;
+      flush_answered <= flush_take;
+      flush_wait <= flush_wait & ~flush_take;
     end
   end
 
@@ -164,7 +190,7 @@ module hmc_async_fifo (
   assign out_valid = valid_held & read_rst_n;
   assign transfer = out_valid & out_ready;
   assign read_next = read_count + {3'b000, transfer};
-  assign frame_ready = ~flush_wait & (from_gray(write_gray_sync) != read_next);
+  assign frame_ready = ~flush_wait & ~flush_answered & (from_gray(write_gray_sync) != read_next);
   assign head_load = transfer | ~valid_held;
 
   always_ff @(posedge read_clk) begin

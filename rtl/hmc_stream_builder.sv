@@ -27,6 +27,7 @@ module hmc_stream_builder #(
   input  logic [3:0][3:0]             fifo_read_pointer,
   output logic                        fifo_rewind,
   input  logic [3:0]                  flush_requested,
+  input  logic [3:0]                  flush_waiting,
   output logic                        flush_acknowledge,
 
   input  logic                        word_reset,
@@ -99,8 +100,7 @@ module hmc_stream_builder #(
 
   flush_phase_t                phase;
   logic                        running;
-  logic                        reset_held;
-  logic                        reset_again;
+  logic                        requests_low;
   logic [2:0]                  drain_timer;
   logic                        flush_step;
   logic                        discard;
@@ -424,15 +424,25 @@ module hmc_stream_builder #(
 
   // Step through the flush, starting with one after a core reset. The
   // running flag copies phase RUN, which keeps the phase decode off the
-  // issue path.
+  // issue path. A read side drops its request both when it takes the
+  // answer and when it refuses it because a reset came after it asked, and
+  // only its wait tells the two apart. The wait falls in the edge that drops
+  // the request, so the builder reads the waits one cycle after it has seen
+  // every request low, when each wait has passed its synchronizer too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requests_low <= 1'b0;
+    end else begin
+      requests_low <= ~(|flush_requested) & ~word_reset;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= DRAIN;
       running <= 1'b0;
       drain_timer <= 3'd7;
       flush_acknowledge <= 1'b0;
-      reset_held <= 1'b0;
-      reset_again <= 1'b0;
     end else begin
       case (phase)
         RUN: begin
@@ -461,21 +471,14 @@ module hmc_stream_builder #(
         FLUSH: begin
           phase <= RELEASE;
           flush_acknowledge <= 1'b1;
-          reset_held <= word_reset;
-          reset_again <= 1'b0;
         end
         default: begin
-          // A word reset that rises after the flush is a new one, which every
-          // read side will ask to flush, so wait for it instead of issuing
-          if (!word_reset) begin
-            reset_held <= 1'b0;
-          end
-          if (word_reset && !reset_held) begin
-            reset_again <= 1'b1;
-          end
-          if (!word_reset && !(|flush_requested)) begin
+          // Resume only once every read side has taken this answer. One that
+          // still waits had a reset after it asked, and asks again once the
+          // acknowledge has fallen, so drain again and wait for it.
+          if (requests_low) begin
             flush_acknowledge <= 1'b0;
-            if (reset_again) begin
+            if (|flush_waiting) begin
               phase <= DRAIN;
               drain_timer <= 3'd7;
             end else begin

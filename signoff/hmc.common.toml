@@ -50,14 +50,20 @@ reason = "the slave never answers with an error: hresp is always OKAY"
 # Clocks and resets sections give them
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.enable_reg", "builder.flush_acknowledge_reg", "outputs[*].fifo.flush_request_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
-reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers (synthesis merges each write count's top bit into its Gray code's register), the flush request and acknowledge levels between the FIFO read sides and the stream builder, and the register handshake's request and acknowledge toggles"
+from = ["regs.enable_reg", "builder.flush_acknowledge_reg", "outputs[*].fifo.flush_request_reg", "outputs[*].fifo.flush_wait_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
+reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers (synthesis merges each write count's top bit into its Gray code's register), the flush request, wait and acknowledge levels between the FIFO read sides and the stream builder, and the register handshake's request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_reset_word.stage[1]_reg"]
 to = ["outputs[*].fifo.request_sync.stage_reg"]
 reason = "each read side's flush request reaches the builder's two-flop synchronizer ANDed with the word_clk copy of the core reset, so that a core reset drops it at once; the request flop is cleared while that copy is low, so at the copy's rise the request is already low and the level changes once, without a glitch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_word.stage[1]_reg", "word_reset_word.stage[1]_reg"]
+to = ["outputs[*].fifo.wait_sync.stage_reg"]
+reason = "each read side's flush wait reaches the builder's two-flop synchronizer ORed with the read side's reset, the AND of the word_clk copies of both resets, so that the builder sees a reset at once; the wait flop is set while that reset is low, so at the reset's release the wait is already high and the level changes once, without a glitch"
 
 [[crossing]]
 scheme = "reset"

@@ -129,7 +129,8 @@ module hmc_tb;
   real core_half_ns = 0.45045;
 
   always #(core_half_ns) core_clk = ~core_clk;
-  always #1.25 word_clk = ~word_clk;
+  real word_half_ns = 1.25;
+  always #(word_half_ns) word_clk = ~word_clk;
   always #2.0 hclk = ~hclk;
 
   // Reporting
@@ -328,6 +329,7 @@ module hmc_tb;
     int        dropped_main;
     int        dropped_alt;
     kept_t     kept[$];
+    realtime   closed_at;
   endclass
 
   // Reference: intake and dispatch
@@ -432,6 +434,7 @@ module hmc_tb;
       end
     end
     ev.kept.delete();
+    ev.closed_at = $realtime;
     expq.push_back(ev);
     open_event = null;
     in_event = 1'b0;
@@ -723,13 +726,13 @@ module hmc_tb;
   end
 
   // Reset the matrix with the core domain. A shared matrix keeps its
-  // offer up to the next edge and forgets the mx_ready it sampled, so that
-  // a pulse between two edges takes nothing.
+  // offer up to the next edge. Either matrix forgets the mx_ready it
+  // sampled, since mx_ready falls with the reset port, so that a pulse
+  // between two edges takes nothing and the release watch starts from low.
   always @(negedge core_rst_n) begin
     core_fall_time = $realtime;
-    if (shared_resets) begin
-      seen_ready = 1'b0;
-    end else begin
+    seen_ready = 1'b0;
+    if (!shared_resets) begin
       mx_valid = 1'b0;
     end
   end
@@ -1031,6 +1034,14 @@ module hmc_tb;
         return;
       end
       if (resync) begin
+        // An event that reached the port after the reset fell had issued
+        // nothing when it fell, so the block must send it whole
+        for (int j = 0; j < skip; j++) begin
+          if (expq[j].closed_at > word_fall_time) begin
+            fail($sformatf("event %0d tag %02x, complete at the port %0.3f ns after word_rst_n fell, is missing",
+                           expq[j].number, expq[j].tag, expq[j].closed_at - word_fall_time));
+          end
+        end
         if (skip > 0) begin
           note($sformatf("word reset: output resumes at event %0d tag %02x, %0d events missing",
                          expq[skip].number, expq[skip].tag, skip));
@@ -1813,7 +1824,7 @@ module hmc_tb;
   // since a fall at an edge races the edge in simulation
   task automatic clear_of_edges();
     for (int tries = 0; tries < 4; tries++) begin
-      if (!near_edge($realtime + 0.007, word_edge_time, 2.5)
+      if (!near_edge($realtime + 0.007, word_edge_time, 2.0 * word_half_ns)
           && !near_edge($realtime + 0.007, core_edge_time, 2.0 * core_half_ns)) begin
         break;
       end
@@ -1952,7 +1963,7 @@ module hmc_tb;
   // Start a case at a random point of the word cycle
   task automatic random_phase();
     @(posedge word_clk);
-    #(real'($urandom_range(2490)) / 1000.0);
+    #(real'($urandom_range(int'(2000.0 * word_half_ns) - 10)) / 1000.0);
   endtask
 
   // Reset both domains after a hang, and stop if output does not resume
@@ -3774,6 +3785,125 @@ module hmc_tb;
     check_counters("reset_spacing");
   endtask
 
+  // Flush after a reset: events that reach the port after a reset fell
+  // have issued nothing, so they must come out whole, and DISCARDED must
+  // not count them. The specification's Resets of one domain alone and
+  // Output FIFO sections, and the interface document's Output lanes.
+
+  // Wait until every event has left, and hold the next offers back
+  task automatic flush_idle(input string label);
+    wait_drain(label);
+    hold_offers = 1'b1;
+  endtask
+
+  // Queue one-core events, offer them from now on, and wait for them whole
+  task automatic offer_events(input string label, input int count);
+    for (int n = 0; n < count; n++) begin
+      push_event(1, KIND_SPARSE, 0);
+    end
+    hold_offers = 1'b0;
+    expect_events(label, count);
+    hold_offers = 1'b1;
+  endtask
+
+  task automatic flush_setup(input string name);
+    error_limit = 1000;
+    shared_resets = 1'b0;
+    ready_mode = READY_ALL;
+    gap_percent = 0;
+    hold_offers = 1'b1;
+    note($sformatf("%s: word clock %0.3f ns, core clock %0.4f ns", name, 2.0 * word_half_ns, 2.0 * core_half_ns));
+    offer_events($sformatf("%s: events before the first case", name), 4);
+  endtask
+
+  // One word reset with the block idle, then four events offered as soon as
+  // it has risen
+  task automatic test_flush_single();
+    real width;
+    real word_ns;
+    string label;
+    word_ns = 2.0 * word_half_ns;
+    flush_setup("flush_single");
+    for (int n = 0; n < 24; n++) begin
+      flush_idle("flush_single");
+      @(posedge word_clk);
+      #(word_ns * (real'(n % 8) + real'($urandom_range(50, 950)) / 1000.0) / 8.0);
+      case (n / 8)
+        0: width = 2.3;
+        1: width = word_ns * real'($urandom_range(120, 880)) / 1000.0;
+        default: width = word_ns * real'($urandom_range(1000, 5000)) / 1000.0;
+      endcase
+      label = $sformatf("flush_single: word reset of %0.3f ns with the block idle, events after it", width);
+      note(label);
+      word_reset_for(width);
+      offer_events(label, 4);
+      if (n % 8 == 7) begin
+        flush_idle("flush_single");
+        check_counters($sformatf("flush_single, cases %0d to %0d", n - 6, n + 1));
+      end
+    end
+
+    // The same with traffic: no event that reached the port after the
+    // reset fell may be missing
+    note("flush_single: word resets during traffic");
+    hold_offers = 1'b0;
+    start_feeding(2);
+    for (int n = 0; n < 12; n++) begin
+      wait_ns(real'($urandom_range(100, 300)));
+      random_phase();
+      width = word_ns * real'($urandom_range(120, 3000)) / 1000.0;
+      label = $sformatf("flush_single: word reset of %0.3f ns during traffic", width);
+      note(label);
+      word_reset_for(width);
+      expect_events(label, 4);
+    end
+    stop_feeding();
+    flush_idle("flush_single");
+    check_counters("flush_single");
+  endtask
+
+  // A second reset just as the read sides ask for the flush after the
+  // first, then four events offered after both
+  task automatic flush_pair(input string name, input bit core_first, input int cases);
+    real word_ns;
+    real spacing;
+    string label;
+    word_ns = 2.0 * word_half_ns;
+    for (int n = 0; n < cases; n++) begin
+      flush_idle(name);
+      random_phase();
+      spacing = word_ns * (2.0 + 4.0 * (real'(n) + real'($urandom_range(1000)) / 1000.0) / real'(cases));
+      if (core_first) begin
+        label = $sformatf("%s: core reset of 3 ns, word reset of 2.5 ns %0.3f ns after it rose", name, spacing);
+        note(label);
+        core_reset_for(3.0);
+      end else begin
+        label = $sformatf("%s: word resets of 2.5 ns, the second %0.3f ns after the first rose", name, spacing);
+        note(label);
+        word_reset_for(2.5);
+      end
+      #(spacing);
+      word_reset_for(2.5);
+      offer_events(label, 4);
+      if (n % 8 == 7) begin
+        flush_idle(name);
+        check_counters($sformatf("%s, cases %0d to %0d", name, n - 6, n + 1));
+      end
+    end
+    flush_idle(name);
+    check_counters(name);
+  endtask
+
+  task automatic test_flush_double();
+    flush_setup("flush_double");
+    flush_pair("flush_double", 1'b0, 24);
+  endtask
+
+  task automatic test_flush_core_word();
+    flush_setup("flush_core_word");
+    flush_pair("flush_core_word", 1'b1, 24);
+  endtask
+
   // Main
 
   string test_name;
@@ -3799,6 +3929,9 @@ module hmc_tb;
       "testmode": return 6;
       "reset_edges": return 7;
       "reset_spacing": return 8;
+      "flush_single": return 9;
+      "flush_double": return 10;
+      "flush_core_word": return 11;
       default: return -1;
     endcase
   endfunction
@@ -3875,6 +4008,30 @@ module hmc_tb;
     test_finished = 1'b1;
   end
 
+  initial begin
+    wait (run_code == 9);
+    if (run_code == 9) begin
+      test_flush_single();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 10);
+    if (run_code == 10) begin
+      test_flush_double();
+    end
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 11);
+    if (run_code == 11) begin
+      test_flush_core_word();
+    end
+    test_finished = 1'b1;
+  end
+
 
   // Run time limit
   initial begin
@@ -3895,6 +4052,13 @@ module hmc_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_half_ns = period_ns / 2.0;
     end
+    // Slower clocks for some runs: the sign-off runner adds +period_ns last
+    if ($value$plusargs("core_period_ns=%f", period_ns)) begin
+      core_half_ns = period_ns / 2.0;
+    end
+    if ($value$plusargs("word_period_ns=%f", period_ns)) begin
+      word_half_ns = period_ns / 2.0;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -3902,7 +4066,8 @@ module hmc_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    note($sformatf("run %s, seed %0d, core clock %0.4f ns", test_name, seed, 2.0 * core_half_ns));
+    note($sformatf("run %s, seed %0d, core clock %0.4f ns, word clock %0.3f ns", test_name, seed,
+                   2.0 * core_half_ns, 2.0 * word_half_ns));
 
     self_test();
     initial_reset();
