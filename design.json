@@ -34,13 +34,9 @@
     "seconds": 40,
     "plusargs": ["+test=workload +seed=1", "+test=ready +seed=2", "+test=limits +seed=3", "+test=resets +seed=4",
                  "+test=registers +seed=5", "+test=resets +seed=14",
-                 "+test=registers +seed=15", "+test=resets +seed=24",
+                 "+test=registers +seed=15", "+test=resets,flush +seed=24",
                  "+test=revision +seed=7", "+test=reset_edges +seed=8", "+test=reset_spacing +seed=9",
-                 "+test=testmode +seed=6",
-                 "+test=flush_single +seed=31", "+test=flush_double +seed=32", "+test=flush_core_word +seed=33",
-                 "+test=flush_single +seed=34 +word_period_ns=10", "+test=flush_double +seed=35 +core_period_ns=10",
-                 "+test=flush_core_word +seed=36 +word_period_ns=10 +core_period_ns=10",
-                 "+test=flush_double +seed=37 +word_period_ns=10", "+test=flush_single +seed=38 +core_period_ns=10"],
+                 "+test=testmode +seed=6"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

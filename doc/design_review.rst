@@ -195,7 +195,7 @@ Revision B0
      - A second word or core reset arrives while the FIFO read sides wait for the flush after the first. It could cancel the flush toggle, so that output hung, or let a read side take an earlier flush as its answer, so that it sent a stale frame and broke the stream.
      - serious
      - The flush is a four-phase request and acknowledge handshake per output lane. A read side asks once its latest reset has ended and reads again only after an acknowledge that answers a request raised since that reset. The builder acknowledges only once all four read sides ask, holds the acknowledge until every request has fallen, and resumes issuing only if every read side's synchronized wait shows that it took the answer.
-     - ``test=reset_spacing`` (word and core resets at close spacings); ``test=flush_single``, ``test=flush_double`` and ``test=flush_core_word`` (events offered just after one or two resets must come out whole)
+     - ``test=reset_spacing`` (word and core resets at close spacings); ``test=resets,flush`` (its ``flush`` part: events offered just after one word reset, two word resets, or a core and a word reset must come out whole, at the rated clocks and with ``core_clk``, ``word_clk`` or both at 10 ns)
    * - 28
      - The word reset reached the builder's issue logic asynchronously, so registers that it does not clear could split at one edge, some seeing the reset and others not. An event was then freed twice or lost for good.
      - serious
@@ -225,7 +225,7 @@ Revision B0
      - Word reset B falls a few nanoseconds after the builder has acknowledged a flush. The builder's copy of B rises and falls while it holds the acknowledge, it then resumes issuing, and the read sides ask again after B, so the next flush discards and counts every event issued in between.
      - moderate
      - Each read side's wait for a flush reaches the builder through a two-flop synchronizer, ORed with the read side's reset so that B reaches it at once. A read side that drops its request after B keeps its wait high, and the builder then drains and waits for the requests instead of issuing.
-     - ``test=reset_spacing`` (word resets a few word cycles apart); ``test=flush_double`` (a second word reset as the read sides ask)
+     - ``test=reset_spacing`` (word resets a few word cycles apart); ``test=resets,flush`` (a second word reset as the read sides ask)
    * - 34
      - ``word_rst_n`` falls 300 ps before a ``word_clk`` edge with a frame on a lane. The block does not count the frame, but a receiver whose path takes the whole output budget may still see ``ol_valid`` high at that edge.
      - moderate

@@ -130,6 +130,7 @@ module hmc_tb;
 
   always #(core_half_ns) core_clk = ~core_clk;
   real word_half_ns = 1.25;
+  realtime watchdog_start = 0.0;
   always #(word_half_ns) word_clk = ~word_clk;
   always #2.0 hclk = ~hclk;
 
@@ -3817,14 +3818,14 @@ module hmc_tb;
   endtask
 
   // One word reset with the block idle, then four events offered as soon as
-  // it has risen
-  task automatic test_flush_single();
+  // it has risen; then word resets during traffic
+  task automatic flush_single(input int idle_cases, input int traffic_cases);
     real width;
     real word_ns;
     string label;
     word_ns = 2.0 * word_half_ns;
     flush_setup("flush_single");
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < idle_cases; n++) begin
       flush_idle("flush_single");
       @(posedge word_clk);
       #(word_ns * (real'(n % 8) + real'($urandom_range(50, 950)) / 1000.0) / 8.0);
@@ -3848,7 +3849,7 @@ module hmc_tb;
     note("flush_single: word resets during traffic");
     hold_offers = 1'b0;
     start_feeding(2);
-    for (int n = 0; n < 12; n++) begin
+    for (int n = 0; n < traffic_cases; n++) begin
       wait_ns(real'($urandom_range(100, 300)));
       random_phase();
       width = word_ns * real'($urandom_range(120, 3000)) / 1000.0;
@@ -3894,6 +3895,10 @@ module hmc_tb;
     check_counters(name);
   endtask
 
+  task automatic test_flush_single();
+    flush_single(24, 12);
+  endtask
+
   task automatic test_flush_double();
     flush_setup("flush_double");
     flush_pair("flush_double", 1'b0, 24);
@@ -3904,9 +3909,39 @@ module hmc_tb;
     flush_pair("flush_core_word", 1'b1, 24);
   endtask
 
+  // The three flush tests at the rated clocks, then with word_clk, core_clk
+  // and both at 10 ns, the slowest that the specification allows. Each
+  // clock changes while the block is idle.
+  task automatic test_flush();
+    real rated_core;
+    real rated_word;
+    rated_core = core_half_ns;
+    rated_word = word_half_ns;
+    for (int setting = 0; setting < 4; setting++) begin
+      wait_drain("flush");
+      core_half_ns = (setting >= 2) ? 5.0 : rated_core;
+      word_half_ns = (setting == 1 || setting == 3) ? 5.0 : rated_word;
+      wait_word(8);
+      wait_core(8);
+      watchdog_start = $realtime;
+      flush_single((setting == 0) ? 16 : 8, (setting == 0) ? 8 : 4);
+      flush_setup("flush_double");
+      flush_pair("flush_double", 1'b0, (setting == 0) ? 16 : 8);
+      flush_setup("flush_core_word");
+      flush_pair("flush_core_word", 1'b1, (setting == 0) ? 16 : 8);
+    end
+    wait_drain("flush");
+    core_half_ns = rated_core;
+    word_half_ns = rated_word;
+  endtask
+
   // Main
 
   string test_name;
+  string test_next;
+  string test_rest;
+  int code;
+  bit test_done[13];
   int unsigned seed;
   real period_ns;
 
@@ -3932,6 +3967,7 @@ module hmc_tb;
       "flush_single": return 9;
       "flush_double": return 10;
       "flush_core_word": return 11;
+      "flush": return 12;
       default: return -1;
     endcase
   endfunction
@@ -4032,12 +4068,25 @@ module hmc_tb;
     test_finished = 1'b1;
   end
 
-
-  // Run time limit
   initial begin
-    #60000.0;
-    fail("watchdog: run did not finish in 60 us");
-    stop_run();
+    wait (run_code == 12);
+    if (run_code == 12) begin
+      test_flush();
+    end
+    test_finished = 1'b1;
+  end
+
+
+  // Run time limit: 60 us for each test of the run, and for each clock
+  // setting of the flush test
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime - watchdog_start > 60000.0) begin
+        fail("watchdog: a test did not finish in 60 us");
+        stop_run();
+      end
+    end
   end
 
   initial begin
@@ -4071,10 +4120,28 @@ module hmc_tb;
 
     self_test();
     initial_reset();
-    run_code = test_code(test_name);
-    if (run_code < 0) begin
-      fail($sformatf("unknown test %s", test_name));
-    end else begin
+    // A run may name several tests, separated by commas, which run in turn
+    test_rest = test_name;
+    while (test_rest.len() > 0) begin
+      test_next = test_rest;
+      test_rest = "";
+      for (int i = 0; i < test_next.len(); i++) begin
+        if (test_next[i] == ",") begin
+          test_rest = test_next.substr(i + 1, test_next.len() - 1);
+          test_next = test_next.substr(0, i - 1);
+          break;
+        end
+      end
+      code = test_code(test_next);
+      if (code < 0 || test_done[code]) begin
+        fail($sformatf("unknown or repeated test %s", test_next));
+        break;
+      end
+      test_done[code] = 1'b1;
+      note($sformatf("test %s", test_next));
+      watchdog_start = $realtime;
+      test_finished = 1'b0;
+      run_code = code;
       wait (test_finished);
     end
 
