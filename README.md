@@ -10,27 +10,21 @@ register slave on a 250 MHz fabric clock.
 
 ![Routed layout of release 2.0 (revision B0), run 030, spare cells marked in cyan](runs/030_routed_layout.png)
 
-This repository builds revision B0 (`ID` 0x484D4303), release 2.0: new base
-layers, with the register slave of revision A1 and the reset repairs below,
-laid out again from synthesis and taken through the late-kit ECO again.
-Run 030, `make signoff SIGNOFF_RECORD=1` in a clean clone of commit
-c42880e from an empty build folder and an empty home folder, built B0's
-frozen design and its late-kit ECO, and every own step passed. Its first
-sign-off run failed `crossings` on three entries of the crossing list that
-did not fit B0's netlist; the list was corrected at commit 0635613, with no
-change to the design, and the sign-off runs were made again on run 030's
-databases from this repository's folder. The frozen design gives SIGNOFF
-PASS (28 checks passed, the lock among them). The late-kit ECO gives
-SIGNOFF PASS (29 checks passed, among them `frozen` and the lock), so
-release 2.0 is signed off. Its record is `runs/030_release.rst`. `make signoff`
-has not been run from end to end since the correction; run 030's build
-steps ran at c42880e and its sign-off runs at 0635613, whose
-changes since c42880e touch no design input. The commits after
-c42880e change the tests, the bench's process structure (its twelve runs
-print the same lines), the sign-off configuration and the documents, not
-the RTL, constraints or flow.
+This repository builds revision B0 (`ID` 0x484D4303), release 2.1: new base
+layers, with the register slave of revision A1 and the reset repairs below.
+Release 2.1 repairs the flush after a reset of release 2.0 (run 030, RTL of
+commit ce466e2), which lost the events that reached the port after a word
+reset; the last commit that changed `rtl/` is 13a148e. Release 2.1 is not
+signed off yet: its layout and sign-off, run 031 (`make signoff
+SIGNOFF_RECORD=1` in a clean clone of commit 13a148e), had not ended when
+this README was written. Until run 031's record lands, the layout picture
+and every figure of the Targets table are release 2.0's, from run 030
+(commit c42880e, sign-off runs at 0635613), on the RTL of ce466e2; the
+bench, coverage and mutant checks of the sign-off command on 13a148e's RTL
+and bench passed (17 of 17 bench items; 99.86% of lines, 99.66% of
+branches; 28 of 30 mutants and 20 of 20 in control).
 
-## Release 2.0: revision B0
+## Release 2.1: revision B0
 
 Against revision A1 (release 1.2), B0 changes:
 
@@ -39,12 +33,15 @@ Against revision A1 (release 1.2), B0 changes:
   reset. The FIFO read pointer is held in Gray code alone, and `FRAMES0` to
   `FRAMES3` count a registered copy of each transfer
 - the flush after a reset is a four-phase request and acknowledge between
-  the four FIFO read sides and the stream builder, so word and core resets
-  at any spacing and in any order leave the output running, and it resumes
-  with the next whole event on lane 0
+  the four FIFO read sides and the stream builder. A read side asks only
+  once its reset's synchronized copy has fallen, and the builder resumes
+  issuing only when every read side's synchronized wait shows that it took
+  the answer. Word and core resets at any spacing and in any order leave the
+  output running, it resumes with the next whole event on lane 0, and an
+  event that reaches the port after a reset has fallen comes out whole
 - logic that a reset does not clear sees that reset only through a copy
   asserted at an edge of its own clock (the builder's word reset, the read
-  sides' flush request)
+  sides' flush need and request)
 - the packer's chunk and window registers are cleared in reset, so a reset
   pulse of any width is a full reset
 - the builder registers the output lanes' room, off its issue path
@@ -55,11 +52,19 @@ Against revision A1 (release 1.2), B0 changes:
 The specification (Clocks and resets, Resets of one domain alone, Stream
 builder, Output FIFO, Revisions) and the interface document describe the
 result, and the review table holds each fault with its fix and cover (26 to
-39). The reason for each RTL change is in run 029's record, and run 030 laid the result out. The last commit
-that changed `rtl/` is ce466e2, which rewrote the stream builder's credit
-loop for Icarus; Yosys proves its builder equal to that of 69522c8. The bench gains two runs, `reset_edges` and
-`reset_spacing`, which fail on A1's RTL (123 to 140 errors on two seeds
-each) and pass on B0's.
+39). The reason for each RTL change is in run 029's record, and for the
+flush handshake of release 2.1 in run 031's, which laid the result out. The
+last commit that changed `rtl/` is 13a148e (a comment; 72abcd0 changed the
+logic). The bench gains the runs `reset_edges` and `reset_spacing`, which
+fail on A1's RTL (123 to 140 errors on two seeds each), and the test
+`flush`, which runs after the resets test of seed 24 (`test=resets,flush`)
+and offers events just after one word reset, two word resets, or a core
+and a word reset, at the rated clocks and with `core_clk`, `word_clk` or
+both at 10 ns. Every run checks that no event which reached the port after
+the latest word reset fell is missing. On release 2.0's RTL (commit
+f1370e6) `resets,flush`, `reset_spacing` seed 9 and `registers` seed 15
+fail, and the flush tests alone fail in their first case; on B0's RTL now
+all twelve runs pass.
 
 ## Earlier revisions
 
@@ -71,6 +76,7 @@ Each earlier release still builds and signs off from its own commit with
 | 1.0 | A0 | 63c20b7 | 025 | SIGNOFF PASS, frozen design and late-kit ECO |
 | 1.1 | A0 with spare cells | c9bdb8e | 027 | SIGNOFF PASS, frozen design and late-kit ECO |
 | 1.2 | A1, metal only on 1.1's ECO | 7bc0bbb | 028 | not signed off: `rtl` failed on lane 0's merged `row_code_1[1]`, and the three-design release run was not made |
+| 2.0 | B0 | f1370e6 | 030 | SIGNOFF PASS, frozen design and late-kit ECO; loses the events that reach the port after a word reset, repaired in 2.1 |
 
 Revision A1's metal-only change is not needed on B0's new layout. Its files
 stay in the tree, outside the build and CI, and run at commit 7bc0bbb,
@@ -85,9 +91,9 @@ the build.
 
 ## Targets
 
-The B0 columns are run 030 (commit c42880e, sign-off runs at commit
-0635613); the bench, coverage and mutant figures are the frozen
-design's sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release
+The B0 columns are run 030, release 2.0 (commit c42880e, RTL of ce466e2,
+sign-off runs at commit 0635613); the bench, coverage and mutant figures
+are the frozen design's sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release
 1.1, revision A0).
 
 | Target | Limit | B0 frozen (run 030) | B0 ECO (run 030) | Frozen 1.1 (run 027) |
@@ -156,13 +162,14 @@ Closed:
 
 Open:
 
-- `make signoff` from end to end at a commit after the crossing list's
-  correction: run 030 ran every step that it runs, the build at c42880e
-  and the sign-off runs at 0635613, but not as one run
-- three mutants survive the bench (`mutants` at commit ce466e2, against
-  up to four and six that the limits allow). No better test was written: reasoning
-  from the RTL, not a proof, finds none of them visible at the ports in
-  mode `func`:
+- release 2.1: its layout and sign-off (run 031, `make signoff` from end
+  to end in a clean clone of commit 13a148e) had not ended when this README
+  was written, so the repaired RTL is neither laid out nor signed off here
+- two mutants survive the bench (`mutants` at commit 13a148e, against up
+  to four and six that the limits allow; at ce466e2 a third, listed last,
+  survived, which the `flush` test now catches). No better test was
+  written: reasoning from the RTL, not a proof, finds neither visible at
+  the ports in mode `func`:
   - `core_rst_n` stuck at 1 in the reset of the dropped-record count
     (`rtl/hmc_regs.sv` line 205): the count then follows the packers' drop
     flags, which the same reset clears at its first edge, and a core reset
@@ -174,12 +181,9 @@ Open:
     line 138): each read of that bank also writes the bank's last written
     word into the row being read, and the macro returns the old word in a
     write cycle. A row is written again before it is next read
-  - `~core_acknowledge` inverted in the core side's capture of a register
-    request (`rtl/hmc_regs.sv` line 185): the capture comes one cycle later
-    and repeats until the request falls, so a read takes its value, and a
-    clear takes effect, at a later edge of the same wait, which the
-    interface document allows. It also lets the held value change while
-    `hclk` takes it, which RTL simulation does not show
+  - caught at 13a148e by `test=resets,flush` seed 24: `~core_acknowledge`
+    inverted in the core side's capture of a register request
+    (`rtl/hmc_regs.sv` line 185)
 - the flow's own timing of mode `shift` reached only 6,844 of 16,986
   register clock pins of A0 (run 027), because the kit's clock-gate model
   passes no rising edge with its scan enable held; sign-off times all of
