@@ -17,6 +17,14 @@ set work_dir $build_dir/repair
 # check found; the ECO checks its routes the same way since run 018.
 set check_routed_nets 1
 
+# Repair setup by sizing, threshold-voltage swaps and pin swaps only, as the
+# ECO does. Rebuffering, gate cloning and buffer removal build a net's tree
+# from the global routes that the database holds, and the timing step's setup
+# repair stopped with RSZ-0074 ("found route to 1 pins, expected 3") on net
+# _053298_ in run 031. Setup met timing there before the step (+2.58 ps at
+# SS), so the step only adds margin.
+set setup_repair_options {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+
 # Repair; the design step ends the session here
 routed_repair_step repair [repair_step] $build_dir/5_3_route.odb $rules $work_dir {}
 
