@@ -50,8 +50,8 @@ reason = "the slave never answers with an error: hresp is always OKAY"
 # Clocks and resets sections give them
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.enable_reg", "builder.flush_acknowledge_reg", "outputs[*].fifo.flush_request_reg", "outputs[*].fifo.flush_wait_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
-reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers (synthesis merges each write count's top bit into its Gray code's register), the flush request, wait and acknowledge levels between the FIFO read sides and the stream builder, and the register handshake's request and acknowledge toggles"
+from = ["regs.enable_reg", "builder.flush_acknowledge_reg", "outputs[*].fifo.flush_request_reg", "outputs[*].fifo.flush_wait_reg", "outputs[*].fifo.read_gray[*]_reg", "outputs[*].fifo.write_gray[*]_reg", "outputs[*].fifo.write_count[3]_reg", "regs.core_acknowledge_reg", "regs.core_request_reg", "regs.word_acknowledge_reg", "regs.word_request_reg"]
+reason = "two-flop synchronizers: the CTRL enable into core_clk, the output FIFOs' Gray pointers (synthesis merges each write count's top bit with its Gray code's, and the merged register keeps either name), the flush request, wait and acknowledge levels between the FIFO read sides and the stream builder, and the register handshake's request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
