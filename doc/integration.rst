@@ -2,8 +2,8 @@ Hit-map compressor integration
 ==============================
 
 ``hmc`` is delivered to the chip as one hard block on ASAP7, revision B0.
-It is a rectangle of 250.074 x 168.210 um that holds 20 SRAM macros and
-81,376 cells (taps and fill left out, run 030). Its
+It is a rectangle of 250.182 x 168.210 um that holds 20 SRAM macros and
+82,165 cells (taps and fill left out, run 031). Its
 signal pins are on the top, left and bottom edges, a corner is left free for
 the chip's process monitor, and its supplies are on the M9 straps of its own
 power grid.
@@ -11,28 +11,31 @@ power grid.
 B0 is built by the scripts and settings of revision A0, so its floorplan,
 pin order, power grid, bumps, clock structure and spare cells are made the
 same way as A0's. The scripts size the core from the synthesized cell area,
-which came out slightly smaller in run 030 (9,349.2 um2 of standard cells
+which came out slightly larger in run 031 (9,366.0 um2 of standard cells
 against 9,357.2 um2 in run 029). B0's outline is therefore one site
-(0.054 um) narrower than A0's 250.128 um, and the core's right edge and the
-whole keep-out lie 0.054 um further left. The height, the size of the
-keep-out and every signal pin are as in A0.
+(0.054 um) wider than A0's 250.128 um, and the core's right edge and the
+whole keep-out lie 0.054 um further right. The height and the size of the
+keep-out are as in A0, and so is every signal pin apart from those of output
+lane 3 (see Pins).
 
 Figures name the run that produced them. Runs up to 028 were made on
-revision A0, and runs 029 and 030 on B0, of which run 029 still had A0's
-outline. The outline, keep-out and pin figures below are from the placed
-database of run 030, and the later sections give run 030's figures wherever
-that run has produced them. Some later sections still give A0 figures, each
-named with its run: Constraints at the ports (the ``mx_valid`` example)
-and Revision B0 (the arrival and hold of ``haddr[1:0]``). B0's own figures for those are in run 030's
-record and in the Targets table of the emmer-hmc overview, and they differ
-from A0's by the new layout's placement and routing.
+revision A0, and runs 029 to 031 on B0, of which run 029 still had A0's
+outline. The outline, keep-out and pin figures below are from the final DEF
+of run 031, and the later sections give run 031's figures wherever that run
+has produced them. Where run 031 has none, run 030's figures stand and are
+named so (the keep-out as read from the final GDS, and the late-kit ECO).
+Some later sections still give A0 figures, each named with its run:
+Constraints at the ports (the ``mx_valid`` example) and Revision B0 (the
+arrival and hold of ``haddr[1:0]``). B0's own figures for those follow from
+its timing models (see Hand-off views), and they differ from A0's by the new
+layout's placement and routing.
 
 Outline and placement
 ---------------------
 
 The origin is the lower-left corner of the outline. The core, which holds the
 rows and macros, is inset by 2.16 um on every side. The outline, core and
-keep-out in the table are those of run 030.
+keep-out in the table are those of run 031.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +43,11 @@ keep-out in the table are those of run 030.
    * - Item
      - Value
    * - Outline
-     - 250.074 x 168.210 um, 42,065 um2
+     - 250.182 x 168.210 um, 42,083 um2
    * - Core
-     - (2.160, 2.160) to (247.914, 166.050) um
+     - (2.160, 2.160) to (248.022, 166.050) um
    * - Keep-out
-     - (203.364, 0.000) to (250.074, 47.250) um
+     - (203.472, 0.000) to (250.182, 47.250) um
    * - Layers used by the block
      - M2 to M7 for signals, M1 and M2 rails and M5 to M9 straps for the power grid
    * - Orientation
@@ -52,7 +55,7 @@ keep-out in the table are those of run 030.
 
 The block must never be turned by 90 degrees, because the fins and gates of
 its cells and macros must run the same way as those of the rest of the chip.
-The views describe it in R0. In run 030 every signal pin is centred on one
+The views describe it in R0. In run 031 every signal pin is centred on one
 of the kit's stock tracks, which lie 0.012 um plus a multiple of 0.048 um from
 the origin on M4 (rows) and on M5 (columns). In R0 you keep the pins on your
 own tracks by putting the origin on a multiple of 0.048 um in both
@@ -69,19 +72,20 @@ Keep-out
 The bottom-right corner is kept free for the process monitor. The
 specification's floorplan section sizes it at W/6 + 5 um by H/4 + 5 um, and the
 flow snaps it outwards to the site and row grid, which gives 46.710 x 47.250 um
-in run 030, the same size as in A0. It holds no cell, no macro and no shape
+in run 031, the same size as in A0. It holds no cell, no macro and no shape
 below M5. The rows that reach it, and the row just above it, end at its left
-edge, and the flow blocks M1 to M4 over it. In the placed database of run 030
-the only shapes inside it are the supply straps and vias of M5 to M9.
+edge, and the flow blocks M1 to M4 over it. In the final DEF of run 031 no
+cell or row lies inside it, and its only supply shapes there are the straps
+and vias of M5 to M9.
 
 The final GDS of run 030 was read with KLayout for shapes inside the
 keep-out. Only M5 to M9, V5 to V8, the pin shapes of the M8 and M9 supply
-straps and the die area layer (235/0) appear there. The final DEF of the same
-run has signal wires of 105 nets on M5, 110 on M6 and 7 on M7 across the
-keep-out (110 nets in all), and none below M5. The GDS and DEF of the
-late-kit ECO of run 030 give the same result. Together with the power straps
-on M5 to M9 these wires leave the keep-out open only on M4 and below, where
-your monitor and its wiring must stay. In A0 (run 022) the same layers
+straps and the die area layer (235/0) appeared there, in the GDS of that
+run's late-kit ECO as well. The final DEF of run 031 has signal wires of 86
+nets on M5, 90 on M6 and 5 on M7 across the keep-out (90 nets in all), and
+none below M5. Together with the power straps on M5 to M9 these wires leave
+the keep-out open only on M4 and below, where your monitor and its wiring
+must stay. In A0 (run 022) the same layers
 appeared, with signal wires of 63 nets on M5, 64 on M6 and one on M7.
 
 The abstract leaves the keep-out open on M1 to M4 and on the
@@ -91,7 +95,8 @@ Pins
 ----
 
 The signal pins are placed by function. Positions are pin centres along the
-edge, in um from the origin, measured on run 030, and they equal A0's. Pins
+edge, in um from the origin, measured on run 031. They equal A0's, apart from
+those of output lane 3, which lie 0.192 um further right. Pins
 on the left edge are 0.084 x 0.024 um on M4 (0.096 um deep for the clocks),
 and pins on the top and bottom edges are 0.024 x 0.084 um on M5. Neighbouring
 pins on an edge stand 0.192 um apart or more. The exceptions are the two pins
@@ -130,7 +135,7 @@ from it. ``hclk`` and ``word_clk`` stand at least 16.8 um from any other pin.
      - ``ol_valid[3]``, ``ol_ready[3]``, ``ol_data[255:192]``
      - bottom
      - M5
-     - x 153.132 to 165.612
+     - x 153.324 to 165.804
    * - AHB-Lite and chain 15
      - ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``scan_in[15]``, ``scan_out[15]``
      - left
@@ -184,7 +189,7 @@ nominal. Its grid is built by stage, each stage set by its own group of
    :header-rows: 1
 
    * - Stage
-     - Layers in run 030
+     - Layers in run 031
      - Settings
    * - Rails along the rows
      - M1, M2, 0.018 um
@@ -207,13 +212,13 @@ nominal. Its grid is built by stage, each stage set by its own group of
      - ``PDN_CUT_PITCH_*``
 
 The table was checked against ``flow/config.mk`` and ``flow/pdn.tcl`` as
-they stand, which built both run 022 and run 030. The strap widths in the
-final DEF of run 030 are those of the table (0.018 um rails, 0.12 um on M5,
+they stand, which built both run 022 and run 031. The strap widths in the
+final DEF of run 031 are those of the table (0.018 um rails, 0.12 um on M5,
 0.16 and 0.288 um on M6, 0.544 um on M7 and 1.9 um on M8 and M9). The grid
 was sized from a layer-by-layer analysis of where the static drop is lost
-(run 010). On the final database of run 030 the sign-off command's
-static analysis gives 1.96% of drop on VDD and 2.10% on VSS, against the
-specification's 3% per rail, at 121.91 mW in all at the typical corner.
+(run 010). On the final database of run 031 the sign-off command's
+static analysis gives 1.97% of drop on VDD and 2.20% on VSS, against the
+specification's 3% per rail, at 122.10 mW in all at the typical corner.
 Take the pin shapes from the abstract. Each M9 strap runs the full height of
 the block and is a pin of its net, and the M8 straps end in pins on the left
 and right edges.
@@ -228,7 +233,7 @@ and 7 VSS bumps stand over the block. Each bump is a 16 um pad and feeds the
 M9 strap of its net nearest its centre, at points 2 um apart over the pad's
 height. The table gives the sign-off configuration's bump feed points as
 they stand. ``make bumps`` derived the same points from the final database
-of run 030 (``build/hmc/reports/hmc.bumps.toml``), as it did from that of
+of run 031 (``build/hmc/reports/hmc.bumps.toml``), as it did from that of
 run 022. The straps fed move with the grid, and the bumps do not.
 
 .. list-table::
@@ -298,8 +303,8 @@ relation between them, but ``core_clk`` and ``word_clk`` must each keep to the
 lowest frequency in the table, and no clock may stop while the block is in
 use. The insertion delays are the mean arrival at the registers
 and the spread of all registers, from ``make clocks`` on the final database
-of run 030 with its SPEF. The register counts are the clock report's sinks
-of run 030, which include the two flops of every spare group.
+of run 031 with its SPEF. The register counts are the clock report's sinks
+of run 031, which include the two flops of every spare group.
 
 .. list-table::
    :header-rows: 1
@@ -315,27 +320,27 @@ of run 030, which include the two flops of every spare group.
      - 900.9 ps (1.11 GHz)
      - 40% of ``hclk`` (100 MHz)
      - 27.1 ps
-     - 16,400
-     - 373.4 ps (354.6 to 448.7)
-     - 230.9 ps (215.2 to 287.8)
+     - 16,403
+     - 386.5 ps (362.8 to 427.3)
+     - 238.6 ps (217.8 to 274.4)
    * - ``word_clk``
      - 2.5 ns (400 MHz)
      - 40% of ``hclk`` (100 MHz)
      - 75 ps
-     - 514
-     - 273.4 ps (237.4 to 307.6)
-     - 192.1 ps (154.0 to 225.4)
+     - 513
+     - 285.0 ps (263.9 to 303.6)
+     - 199.1 ps (178.1 to 217.2)
    * - ``hclk``
      - 4.0 ns (250 MHz)
      -
      - 120 ps
-     - 63
-     - 152.5 ps (136.8 to 168.9)
-     - 96.8 ps (85.1 to 111.2)
+     - 65
+     - 142.0 ps (137.1 to 156.0)
+     - 90.2 ps (86.8 to 101.5)
 
 Hold uncertainty is 8 ps on every clock. The 20 SRAM macros are clocked by
-``core_clk`` on the register tree. In run 030 their clock pins lie between 3
-ps before and 24 ps after its mean at SS, and between 3 ps before and 18 ps
+``core_clk`` on the register tree. In run 031 their clock pins lie between 1
+ps before and 31 ps after its mean at SS, and between 4 ps before and 23 ps
 after it at FF. The timing models carry the insertion of each clock pin as
 its minimum and maximum clock-tree path, so your clock tree can balance the
 block's pins against your own registers, and your timing must use propagated
@@ -444,7 +449,7 @@ under 10 fF, or time the difference yourself. The timing models are written
 without the driver, so that your timing counts your own driver once.
 
 The models give the block's side of each budget at each corner. At SS, for
-example, the late model of run 030 has ``mx_ready`` change 760 ps after
+example, the late model of run 031 has ``mx_ready`` change 795 ps after
 ``core_clk`` reaches the block's pin, at 10 fF. The input example is still
 A0's. In the views of run 022, timed on that run's SS model alone in
 OpenSTA, ``mx_valid`` could rise up to 49 ps and fall up to 63 ps after that
@@ -457,7 +462,7 @@ Scan and test mode
 
 Full scan has 16 chains, each between ``scan_in[i]`` and ``scan_out[i]``. The
 scan flops have only an inverting output, so some chains invert. Lengths and
-inversions are from the chain report of run 030, and in that run
+inversions are from the chain report of run 031, and in that run
 ``make scan-sim`` shifted every chain of the final netlist at its recorded
 length and inversion and passed.
 
@@ -468,24 +473,24 @@ length and inversion and passed.
      - Clock
      - Flops a chain
      - Inverting
-   * - 0, 7
-     - ``core_clk``
-     - 1,161
-     - yes
-   * - 1 to 6, 8 to 13
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
      - ``core_clk``
      - 1,162
      - no
+   * - 2, 5, 8, 11, 13
+     - ``core_clk``
+     - 1,163
+     - yes
    * - 14
      - ``word_clk``
-     - 496
-     - no
+     - 497
+     - yes
    * - 15
      - ``hclk``
      - 57
      - yes
 
-The chains hold 16,819 flops in run 030. The reset synchronizer flops and
+The chains hold 16,827 flops in run 031. The reset synchronizer flops and
 the spare flops are the only flops outside them. To shift, hold ``scan_en``
 and ``test_mode`` at 1 and run all three clocks at 100 MHz. Capture uses the
 functional clocks with ``scan_en`` at 0. ``test_mode`` holds every SRAM chip
@@ -524,7 +529,7 @@ nothing to them. The power and IR analyses count each macro at the power of
 its typical Liberty model under the workload, about 3.1 mW each, and add
 the fixed 1.6 mW for each ``fakeram_256x64`` and 0.4 mW for each
 ``fakeram7_64x28`` that the specification's power section gives (27.2 mW).
-In run 030 that makes 89.9 mW of the 121.91 mW total.
+In run 031 that makes 89.9 mW of the 122.10 mW total.
 
 Hand-off views
 --------------
@@ -589,8 +594,8 @@ for min analysis. In OpenSTA that is::
    read_liberty -max hmc_SS_late.lib
    read_liberty -min hmc_SS_early.lib
 
-The late library alone is optimistic for hold, by up to 352.9 ps at SS and
-218.1 ps at FF on the early clock-to-output in run 030. Both libraries carry
+The late library alone is optimistic for hold, by up to 407.9 ps at SS and
+239.7 ps at FF on the early clock-to-output in run 031. Both libraries carry
 the same setup and hold checks at the inputs.
 
 ``make views`` times the block flat on its final database and SPEF at each
@@ -612,30 +617,30 @@ derate at your side, because the block's figures include its 5% OCV.
      - FF
      - Delivered models
    * - Late clock-to-output
-     - 20.7 ps under to 79.6 ps over
-     - 15.0 under to 47.3 over
-     - 13.4 under to 30.4 over
-     - 1.00 to 1.01 ps over, every output
+     - 19.4 ps under to 79.3 ps over
+     - 16.3 under to 47.5 over
+     - 14.4 under to 30.6 over
+     - 1.00 ps over, every output
    * - Early clock-to-output
-     - 42.9 to 352.9 ps over
-     - 29.7 to 270.6 over
-     - 22.1 to 218.1 over
-     - 0.99 to 1.00 ps under
+     - 41.4 to 407.9 ps over
+     - 28.5 to 302.4 over
+     - 21.4 to 239.7 over
+     - 1.00 to 1.01 ps under
    * - Input setup slack
-     - 11.4 to 180.9 ps over
-     - 8.3 to 139.6 over
-     - 6.5 to 114.2 over
-     - 0.99 to 1.00 ps under, every input
+     - 13.3 to 177.9 ps over
+     - 9.6 to 137.3 over
+     - 7.6 to 112.7 over
+     - 0.99 to 1.01 ps under, every input
    * - Input hold slack
-     - 11.4 to 32.1 ps over
-     - 8.4 to 23.8 over
-     - 6.6 to 18.9 over
+     - 9.8 to 33.1 ps over
+     - 7.3 to 25.1 over
+     - 5.9 to 20.5 over
      - 0.99 to 1.00 ps under
 
 A late clock-to-output under the block's, an early one over the block's and
 a slack over the block's are on the unsafe side. The raw models were unsafe
 on every input and every early clock-to-output. These are
-from the views of run 030 (the frozen design), over 310 clocked outputs and
+from the views of run 031 (the frozen design), over 310 clocked outputs and
 385 constrained inputs (383 with a hold check, since ``core_rst_n`` and
 ``word_rst_n`` have none). Their check, described below, passed.
 
@@ -663,7 +668,7 @@ The following are therefore estimates and not corner figures:
 
 * every setup and hold slack inside the block that starts or ends at an SRAM
   pin at SS or FF, and with it the block's closure on those paths
-* the macros' power, 89.9 mW of the 121.91 mW total of run 030
+* the macros' power, 89.9 mW of the 122.10 mW total of run 031
   (the typical models' power and the fixed 1.6 and 0.4 mW
   each), and with it the IR drop
 
@@ -681,15 +686,19 @@ The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 M4 and 5% on M5 to M7. The frozen design holds none of the banned cells, and
 no spare cell is one of them.
 
+The ECO of run 031 did not complete, since its check of the nets that it
+had routed again ended in an error. The ECO's own figures in this section
+are therefore those of run 030, made on that run's frozen database.
+
 In run 030 the ECO (``make latekit eco eco-count``) ran on the frozen final
 database of B0 with the late kit's extraction. Its design step changed no
 cell. Its timing step added two hold buffers (``hold17903`` and
 ``hold17904``, both ``HB4xp67_ASAP7_75t_R``) and resized ``place5303`` for
 setup at SS by a threshold-voltage swap to ``BUFx10_ASAP7_75t_L``. That is 3
-of the frozen design's 79,717 logic instances (cells with signal pins and
-macros, spares left out, ``make eco-count``), 0.0038% against the
+of the 79,717 logic instances of that run's frozen design (cells with signal
+pins and macros, spares left out, ``make eco-count``), 0.0038% against the
 specification's 5%. No instance was removed or moved, no banned cell is
-left, and all 1,679 spares are as the frozen design has them. Refill added
+left, and all 1,679 spares of that run were left as they were. Refill added
 15, removed 21 and resized 16 fill cells around the changed cells.
 
 The ECO routes again the nets on the changed cells' pins, and with each such
@@ -713,10 +722,10 @@ the DEF of run 023.
 
 Ports, pins, outline, grid and macros are those of the frozen design. In
 run 030 the outline, the supply nets, the pins and the macro placements of
-the frozen and the ECO's DEF are equal, so the abstract and the bump map
-above hold unchanged.
+the frozen and the ECO's DEF were equal, so the ECO left that run's abstract
+and bump map unchanged.
 
-Timing in mode ``func`` of run 030, each after extraction with its kit:
+Timing in mode ``func``, each after extraction with its kit:
 
 .. list-table::
    :header-rows: 1
@@ -724,13 +733,16 @@ Timing in mode ``func`` of run 030, each after extraction with its kit:
    * - Database
      - Setup at SS
      - Hold at FF
-   * - frozen, installed kit
-     - +16.27 ps
-     - +4.11 ps
-   * - frozen, late kit
+   * - frozen, run 031, installed kit
+     - +15.39 ps
+     - +4.09 ps
+   * - frozen, run 031, late kit
+     - -2.18 ps
+     - +3.82 ps
+   * - frozen, run 030, late kit
      - +5.67 ps
      - +3.65 ps
-   * - after the ECO, late kit
+   * - after the ECO of run 030, late kit
      - +18.24 ps
      - +4.26 ps
 
@@ -740,7 +752,7 @@ the installed kit, -0.17 and +3.79 ps on it with the late kit, and +6.17 and
 hold at SS and FF before and after the ECO of run 030, with setup at SS
 +281.97 ps and hold at FF +5.17 ps with the late kit. With the late kit the
 clock insertion of the ECO's database rises by 2.2 to 6.3 ps at SS and by
-1.4 to 4.6 ps at FF against the frozen design with the installed kit
+1.4 to 4.6 ps at FF against run 030's frozen design with the installed kit
 (``scripts/clock_report.tcl`` run on the final database of the ECO of
 run 030 with its late-kit SPEF):
 
@@ -760,8 +772,8 @@ run 030 with its late-kit SPEF):
      - 154.7 ps (138.5 to 171.7)
      - 98.2 ps (86.2 to 113.1)
 
-The SRAM clock pins lie between 3 ps before and 25 ps after the ``core_clk``
-mean at SS.
+On that database the SRAM clock pins lie between 3 ps before and 25 ps after
+the ``core_clk`` mean at SS.
 
 The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
 Liberty files and extraction rules) gave SIGNOFF PASS on the final database
@@ -799,5 +811,5 @@ like the rest of the AHB-Lite inputs (1,800 ps maximum, 0 ps minimum against
 and hold arcs at every corner. Against ``hclk`` at the block's pin, the A0
 models of run 028 let the two bits arrive up to 3,896 ps after the edge at SS
 and ask them to hold for 97 ps at SS, 77 ps at TT and 71 ps at FF. That lies
-well inside the budget, since the block's mean ``hclk`` arrival is 152.5 ps
-at SS in run 030.
+well inside the budget, since the block's mean ``hclk`` arrival is 142.0 ps
+at SS in run 031.

@@ -288,3 +288,12 @@ record of each run is in this folder under the run's number.
      - 0
      - 0 router markers
      - 81,376 cells with 1,679 spares; ECO 3 changed
+   * - 031
+     - 13a148e to c1fce9c, clean clone
+     - revision B0, release 2.1 (flush repair): ``make signoff SIGNOFF_RECORD=1`` built the frozen design (routed repair mended at 17c942b); the late-kit ECO ran out of memory beside a sign-off run started by hand and was not built; frozen sign-off failed ``crossings`` on the list, then SIGNOFF PASS after its correction
+     - +15.4 (SS, sign-off)
+     - 0.0
+     - +4.1 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 82,165 cells with 1,633 spares

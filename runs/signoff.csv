@@ -1,19 +1,19 @@
 name,figure,value
 hmc,bench_drain_bits_per_word_cycle,256
 hmc,bench_intake_cores_per_cycle,1
-hmc,cell_area_um2,12895.1
-hmc,core_area_um2,40276.6
-hmc,die_area_um2,42064.9
-hmc,excepted_endpoints,10626
+hmc,cell_area_um2,12897.5
+hmc,core_area_um2,40294.3
+hmc,die_area_um2,42083.1
+hmc,excepted_endpoints,10652
 hmc,exceptions,32
-hmc,hold_slack_ns,0.004107
+hmc,hold_slack_ns,0.00409
 hmc,max_delays_ns,6.6
 hmc,period_ns,0.9009
-hmc,power_mw,121.907
-hmc,setup_slack_ns,0.016267
-hmc,synth_cells,61680
-hmc,timed_endpoints,71038
-hmc,wire_length_um,662188
+hmc,power_mw,122.098
+hmc,setup_slack_ns,0.015387
+hmc,synth_cells,62667
+hmc,timed_endpoints,71070
+hmc,wire_length_um,663906
 hmc_a1,a1_cells_changed,0
 hmc_a1,bench_drain_bits_per_word_cycle,256
 hmc_a1,bench_intake_cores_per_cycle,1

@@ -8,21 +8,29 @@ macros, and sends whole events in tag order over four 64-bit output lanes at
 400 MHz. It is built on ASAP7 as one flat block named `hmc`, with an AHB-Lite
 register slave on a 250 MHz fabric clock.
 
-![Routed layout of release 2.0 (revision B0), run 030, spare cells marked in cyan](runs/030_routed_layout.png)
+![Routed layout of release 2.1 (revision B0), run 031, spare cells marked in cyan](runs/031_routed_layout.png)
 
 This repository builds revision B0 (`ID` 0x484D4303), release 2.1: new base
 layers, with the register slave of revision A1 and the reset repairs below.
-Release 2.1 repairs the flush after a reset of release 2.0 (run 030, RTL of
-commit ce466e2), which lost the events that reached the port after a word
-reset; the last commit that changed `rtl/` is 13a148e. Release 2.1 is not
-signed off yet: its layout and sign-off, run 031 (`make signoff
-SIGNOFF_RECORD=1` in a clean clone of commit 13a148e), had not ended when
-this README was written. Until run 031's record lands, the layout picture
-and every figure of the Targets table are release 2.0's, from run 030
-(commit c42880e, sign-off runs at 0635613), on the RTL of ce466e2; the
-bench, coverage and mutant checks of the sign-off command on 13a148e's RTL
-and bench passed (17 of 17 bench items; 99.86% of lines, 99.66% of
-branches; 28 of 30 mutants and 20 of 20 in control).
+Release 2.1 repairs the flush after a reset of release 2.0 (run 030), which
+lost the events that reached the port after a word reset. Run 031 laid it
+out with `make signoff SIGNOFF_RECORD=1` in a clean clone of commit 13a148e,
+with an empty build folder and an empty home folder. Its routed repair
+stopped on a resizer fault (RSZ-0074), which commit 17c942b mends in the
+repair script; make, started again at 17c942b in the same clone, kept the
+databases through detailed routing, whose inputs are equal at both commits,
+and built the final database and the late kit. The frozen design's
+sign-off failed `crossings` on one entry of the crossing list, which
+commit c1fce9c corrects with no design change, and its second sign-off run
+on the same databases gives SIGNOFF PASS (28 checks passed, the lock
+among them). The late-kit ECO of release 2.1 is not signed off: its first build ran out of memory beside the frozen
+design's first sign-off run, started by hand to save time, and its second
+was stopped to leave the machine to the second sign-off run. With the late
+kit the frozen design misses setup at SS by 2.18 ps (the ECO's starting
+timing), so the late-kit ECO is still needed. Release 2.1 is therefore signed off for the frozen design
+only. Its record is `runs/031_release.rst`. The commits after c1fce9c
+change the README, the run records, `runs/signoff.csv`, `signoff/pending`
+and the integration notes.
 
 ## Release 2.1: revision B0
 
@@ -91,27 +99,30 @@ the build.
 
 ## Targets
 
-The B0 columns are run 030, release 2.0 (commit c42880e, RTL of ce466e2,
-sign-off runs at commit 0635613); the bench, coverage and mutant figures
-are the frozen design's sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release
+The B0 column is run 031, release 2.1 (the stages through detailed routing
+built at 13a148e, the rest at 17c942b, the sign-off run at c1fce9c); the
+bench, coverage and mutant figures are the frozen design's sign-off run.
+Release 2.1's late-kit ECO was not built, so it has no column; release
+2.0's ECO (run 030) gave SIGNOFF PASS with setup +18.2 ps at SS and hold
++4.3 ps at FF with the late kit. The 1.1 column is run 027 at commit c9bdb8e (release
 1.1, revision A0).
 
-| Target | Limit | B0 frozen (run 030) | B0 ECO (run 030) | Frozen 1.1 (run 027) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +16.3 ps (sign-off `slack`) | +18.2 ps (late kit) | +15.8 ps |
-| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | met in both modes; +4.3 ps at FF | +3.3 ps at FF |
-| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (138 min) and after each repair | 0 router markers | 0 |
-| Outline | 41,650 to 42,500 um2 | 250.074 x 168.210 um, 42,065 um2 | unchanged | 250.128 x 168.210 um, 42,074 um2 |
-| Cells | about 50,000; ceiling 100,000 | 61,680 synthesized (sign-off `size`); 81,376 on the final database | 2 added, 1 resized (3 of 79,717 logic instances) | 62,588 synthesized; 82,155 placed |
-| Spare cells | for a metal-only change | 73 groups, 1,679 cells, 193.7 um2, 1.75% of the logic area | all left as they were | 73 groups, 1,679 cells |
-| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | same RTL | 1.0 |
-| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | same RTL | 256 |
-| Reset behaviour | no transfer in reset; a reset of any width or spacing recovers | bench `reset_edges` and `reset_spacing` pass, and fail on A1's RTL; `make reset-edge` passes, and fails on A1's RTL | same RTL | not tested |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches | same RTL | 99.85% of lines, 99.64% of branches |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) | same RTL | 28 of 30, 19 of 20 |
-| Static IR drop | 3% per rail | 1.96% on VDD, 2.10% on VSS at 121.91 mW | 1.97% on VDD, 2.11% on VSS at 122.24 mW | 1.97% on VDD, 2.28% on VSS |
-| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | all met (sign-off; `make eco-views` check passed) | all met |
+| Target | Limit | B0 frozen (run 031) | Frozen 1.1 (run 027) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 28 checks |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +15.4 ps (sign-off `slack`) | +15.8 ps |
+| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | +3.3 ps at FF |
+| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (160 min) and after each repair | 0 |
+| Outline | 41,650 to 42,500 um2 | 250.182 x 168.210 um, 42,083 um2 | 250.128 x 168.210 um, 42,074 um2 |
+| Cells | about 50,000; ceiling 100,000 | 62,644 synthesized, buffers and ties aside (sign-off `size`); 82,165 on the final database | 62,588 synthesized; 82,155 placed |
+| Spare cells | for a metal-only change | 71 groups, 1,633 cells, 188.4 um2, 1.70% of the logic area | 73 groups, 1,679 cells |
+| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | 1.0 |
+| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | 256 |
+| Reset behaviour | no transfer in reset; a reset of any width or spacing recovers, and output resumes with the next whole event | bench `reset_edges`, `reset_spacing` and `resets,flush` pass; the first two fail on A1's RTL, and `resets,flush`, `reset_spacing` seed 9 and `registers` seed 15 on release 2.0's; `make reset-edge` passes, and fails on A1's RTL | not tested |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches | 99.85% of lines, 99.64% of branches |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (100%) | 28 of 30, 19 of 20 |
+| Static IR drop | 3% per rail | 1.97% on VDD, 2.20% on VSS at 122.10 mW | 1.97% on VDD, 2.28% on VSS |
+| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | all met |
 
 ## Closed and open
 
@@ -146,7 +157,9 @@ Closed:
 - CI's time: `bash .ci/run` in a clean clone of commit fd27ebb, with an
   empty home folder and a release run's detailed routing sharing the
   machine, passed in 20.6 minutes (97 at commit ce466e2), and in a clean
-  clone of commit 05b83f3, alone on the machine, in 13.9 minutes. The bench's tests
+  clone of commit 05b83f3, alone on the machine, in 13.9 minutes, and in a
+  clean clone of commit cd16957, beside run 031's routed repair, in 15.7
+  minutes. The bench's tests
   run in processes of their own, which the simulator builds as separate
   functions, so its C++ build takes about 3 minutes instead of 46, with the
   runs' output and the coverage and mutant figures unchanged. The flow
@@ -157,14 +170,25 @@ Closed:
   and 13 that the interface document allows; it fails when given a bound of
   9 for word registers
 - releases 1.0 and 1.1, each signed off in full at its own commit (runs 025
-  and 027), and release 2.0, revision B0, frozen design and late-kit ECO
-  (run 030)
+  and 027), release 2.0, revision B0, frozen design and late-kit ECO (run
+  030), and release 2.1, revision B0 with the flush repair, frozen design
+  only (run 031)
+- the flush after a reset: an event that reaches the port after a word
+  reset has fallen comes out whole, with the `flush` test and the bench's
+  check on every run, each seen to fail on release 2.0's RTL
 
 Open:
 
-- release 2.1: its layout and sign-off (run 031, `make signoff` from end
-  to end in a clean clone of commit 13a148e) had not ended when this README
-  was written, so the repaired RTL is neither laid out nor signed off here
+- release 2.1's late-kit ECO, with its change count, own simulations,
+  views and sign-off run. Run 031's first ECO build was stopped by the
+  kernel for lack of memory in its route check, beside the frozen design's
+  sign-off run that had been started by hand to save time, and its second
+  was stopped to leave the machine to the frozen design's second sign-off
+  run
+- `make signoff` as one run from an empty build folder at the final
+  commit: run 031 built the stages through detailed routing at 13a148e,
+  the repair stage to the late kit at 17c942b, and signed off the frozen
+  design at c1fce9c
 - two mutants survive the bench (`mutants` at commit 13a148e, against up
   to four and six that the limits allow; at ce466e2 a third, listed last,
   survived, which the `flush` test now catches). No better test was
@@ -190,7 +214,7 @@ Open:
   them. Not measured again on B0
 - detailed routing's run time against about half of run 007's 163 minutes:
   75.8 minutes in run 027, 138 in run 030 beside a sign-off function run
-  and a CI run
+  and a CI run, and 160 in run 031 with nothing else on the machine
 - the first ECO sign-off run's `rtl` failure in run 018, which did not
   repeat; its cause is not found
 
