@@ -265,6 +265,7 @@ Not done in this run
   script and the crossing list.
 * The late-kit ECO of release 2.1, its change count, its own simulations and
   views, and its sign-off run.
-* The CI run of the final commit. CI of commit cd16957 (the RTL, bench and
-  flow through placement of 13a148e) passed in 15.7 minutes beside the
-  routed repair.
+
+CI (``bash .ci/run`` in a clean clone with an empty home folder) passed at
+commit cd16957 in 15.7 minutes beside the routed repair, and at commit
+46c0dd0, which holds this run's figures, in 13.3 minutes alone.
