@@ -8,29 +8,29 @@ macros, and sends whole events in tag order over four 64-bit output lanes at
 400 MHz. It is built on ASAP7 as one flat block named `hmc`, with an AHB-Lite
 register slave on a 250 MHz fabric clock.
 
-![Routed layout of release 2.1 (revision B0), run 031, spare cells marked in cyan](runs/031_routed_layout.png)
+![Routed layout of release 2.1 (revision B0), runs 031 and 032, spare cells marked in cyan](runs/031_routed_layout.png)
 
 This repository builds revision B0 (`ID` 0x484D4303), release 2.1: new base
 layers, with the register slave of revision A1 and the reset repairs below.
 Release 2.1 repairs the flush after a reset of release 2.0 (run 030), which
-lost the events that reached the port after a word reset. Run 031 laid it
-out with `make signoff SIGNOFF_RECORD=1` in a clean clone of commit 13a148e,
-with an empty build folder and an empty home folder. Its routed repair
-stopped on a resizer fault (RSZ-0074), which commit 17c942b mends in the
-repair script; make, started again at 17c942b in the same clone, kept the
-databases through detailed routing, whose inputs are equal at both commits,
-and built the final database and the late kit. The frozen design's
-sign-off failed `crossings` on one entry of the crossing list, which
-commit c1fce9c corrects with no design change, and its second sign-off run
-on the same databases gives SIGNOFF PASS (28 checks passed, the lock
-among them). The late-kit ECO of release 2.1 is not signed off: its first build ran out of memory beside the frozen
-design's first sign-off run, started by hand to save time, and its second
-was stopped to leave the machine to the second sign-off run. With the late
-kit the frozen design misses setup at SS by 2.18 ps (the ECO's starting
-timing), so the late-kit ECO is still needed. Release 2.1 is therefore signed off for the frozen design
-only. Its record is `runs/031_release.rst`. The commits after c1fce9c
-change the README, the run records, `runs/signoff.csv`, `signoff/pending`
-and the integration notes.
+lost the events that reached the port after a word reset.
+
+Run 032 ran `make signoff SIGNOFF_RECORD=1` once, from start to end, in a
+clean clone of commit cc73069, with an empty build folder and an empty home
+folder. It built the frozen design to GDS and its late-kit ECO, whose
+change count passed (15 of 80,552 logic instances, 0.02%), with setup at
+SS +14.09 ps and hold at FF +3.94 ps with the late kit in the flow's own
+timing. At this commit the two sign-off runs that end it have not ended,
+so release 2.1 stays signed off for the frozen design only, by run 031.
+Its record is `runs/032_release.rst`.
+
+Run 031 built the same frozen design in pieces: the stages through
+detailed routing at commit 13a148e, the rest at 17c942b, whose routed
+repair script mends a resizer fault (RSZ-0074), and the frozen design's
+sign-off at c1fce9c, whose crossing list names lane 3's merged
+`write_count[3]` register. Run 032's final DEF is byte for byte that of
+run 031. The commits after cc73069 change the README, the run records,
+`runs/signoff.csv`, `signoff/pending` and the integration notes.
 
 ## Release 2.1: revision B0
 
@@ -179,16 +179,10 @@ Closed:
 
 Open:
 
-- release 2.1's late-kit ECO, with its change count, own simulations,
-  views and sign-off run. Run 031's first ECO build was stopped by the
-  kernel for lack of memory in its route check, beside the frozen design's
-  sign-off run that had been started by hand to save time, and its second
-  was stopped to leave the machine to the frozen design's second sign-off
-  run
-- `make signoff` as one run from an empty build folder at the final
-  commit: run 031 built the stages through detailed routing at 13a148e,
-  the repair stage to the late kit at 17c942b, and signed off the frozen
-  design at c1fce9c
+- release 2.1's late-kit ECO's own simulations, views and sign-off run,
+  and `make signoff` as one run from an empty build folder: run 032 at
+  commit cc73069 has built the frozen design and the ECO, and its sign-off
+  runs had not ended at this commit
 - two mutants survive the bench (`mutants` at commit 13a148e, against up
   to four and six that the limits allow; at ce466e2 a third, listed last,
   survived, which the `flush` test now catches). No better test was
