@@ -19,11 +19,13 @@ keep-out are as in A0, and so is every signal pin apart from those of output
 lane 3 (see Pins).
 
 Figures name the run that produced them. Runs up to 028 were made on
-revision A0, and runs 029 to 031 on B0, of which run 029 still had A0's
-outline. The outline, keep-out and pin figures below are from the final DEF
-of run 031, and the later sections give run 031's figures wherever that run
-has produced them. Where run 031 has none, run 030's figures stand and are
-named so (the keep-out as read from the final GDS, and the late-kit ECO).
+revision A0, and runs 029 to 032 on B0, of which run 029 still had A0's
+outline. Run 032 built the frozen design again from the same inputs, at one
+commit, and its final DEF is byte for byte that of run 031, so run 031's
+figures of the frozen design hold for both. The outline, keep-out and pin
+figures below are from the final DEF of run 031, and the later sections
+give run 031's figures wherever that run has produced them, and run 032's
+for the late-kit ECO and the keep-out as read from the final GDS.
 Some later sections still give A0 figures, each named with its run:
 Constraints at the ports (the ``mx_valid`` example) and Revision B0 (the
 arrival and hold of ``haddr[1:0]``). B0's own figures for those follow from
@@ -78,10 +80,10 @@ edge, and the flow blocks M1 to M4 over it. In the final DEF of run 031 no
 cell or row lies inside it, and its only supply shapes there are the straps
 and vias of M5 to M9.
 
-The final GDS of run 030 was read with KLayout for shapes inside the
-keep-out. Only M5 to M9, V5 to V8, the pin shapes of the M8 and M9 supply
-straps and the die area layer (235/0) appeared there, in the GDS of that
-run's late-kit ECO as well. The final DEF of run 031 has signal wires of 86
+The final GDS of run 032 was read with KLayout's Python module for shapes
+inside the keep-out. Only M5 to M9, V5 to V8, the pin shapes of the M8 and
+M9 supply straps and the die area layer (235/0) appeared there, in the GDS
+of that run's late-kit ECO as well. The final DEF of run 031 has signal wires of 86
 nets on M5, 90 on M6 and 5 on M7 across the keep-out (90 nets in all), and
 none below M5. Together with the power straps on M5 to M9 these wires leave
 the keep-out open only on M4 and below, where your monitor and its wiring
@@ -686,29 +688,30 @@ The late kit bans ``XOR2xp5``, ``XNOR2xp5``, ``MAJIxp5``, ``AOI333xp33`` and
 M4 and 5% on M5 to M7. The frozen design holds none of the banned cells, and
 no spare cell is one of them.
 
-The ECO of run 031 did not complete, since its check of the nets that it
-had routed again ended in an error. The ECO's own figures in this section
-are therefore those of run 030, made on that run's frozen database.
-
-In run 030 the ECO (``make latekit eco eco-count``) ran on the frozen final
-database of B0 with the late kit's extraction. Its design step changed no
-cell. Its timing step added two hold buffers (``hold17903`` and
-``hold17904``, both ``HB4xp67_ASAP7_75t_R``) and resized ``place5303`` for
-setup at SS by a threshold-voltage swap to ``BUFx10_ASAP7_75t_L``. That is 3
-of the 79,717 logic instances of that run's frozen design (cells with signal
-pins and macros, spares left out, ``make eco-count``), 0.0038% against the
-specification's 5%. No instance was removed or moved, no banned cell is
-left, and all 1,679 spares of that run were left as they were. Refill added
-15, removed 21 and resized 16 fill cells around the changed cells.
+In run 032 the ECO (``make latekit eco eco-count``) ran on the frozen final
+database of B0 with the late kit's extraction. Its design step found four
+nets over the slew limit with the late kit's wire capacitance, added four
+buffers (``wire17657`` to ``wire17659`` among them) and resized two cells.
+Its timing step resized seven cells for setup at SS, six of them by a
+threshold-voltage swap, and added two hold buffers (``hold17660`` and
+``hold17661``). That is 15 of the 80,552 logic instances of the frozen
+design (cells with signal pins and macros, spares left out, ``make
+eco-count``), 0.02% against the specification's 5%. No instance was
+removed or moved, no banned cell is left, and all 1,633 spares were left
+as they were. Refill added 2, removed 16 and resized 67 fill cells around
+the changed cells.
 
 The ECO routes again the nets on the changed cells' pins, and with each such
 net of at most eight pins the other nets of its cells. A clock net, a net of
 more than eight pins or a net on a macro pin is not taken along. Checker
 markers that a 6 um box around each does not also report are left out,
 because the checker reports such markers in the frozen database too. In
-run 030 the timing step took 8 neighbouring nets along, and the router ended
-with no marker. Against the frozen DEF, the ECO's DEF of run 030 differs on
-13 signal nets, two of them the new buffers' nets, and on no clock net.
+run 032 the design step routed six nets again, and the timing step took 36
+neighbouring nets along, routed the nets at the checker's seven markers
+(three spots) once more, and ended with no marker. Against the frozen
+DEF, the ECO's DEF of run 032 differs on 88 signal nets, six of them the
+new buffers' nets, and on no clock net (a section-by-section comparison of
+the two DEFs in Python).
 
 In A0 the ECO changed more. In release 1.1 (run 027) its design step
 repaired two nets over the slew limit with two buffers (``wire17834``,
@@ -721,9 +724,9 @@ found five markers at three spots, and left new wires on 104 signal nets of
 the DEF of run 023.
 
 Ports, pins, outline, grid and macros are those of the frozen design. In
-run 030 the outline, the supply nets, the pins and the macro placements of
-the frozen and the ECO's DEF were equal, so the ECO left that run's abstract
-and bump map unchanged.
+run 032 the outline, the rows, the supply nets, the pins and the macro
+placements of the frozen and the ECO's DEF are equal, so the ECO leaves the
+abstract and the bump map unchanged.
 
 Timing in mode ``func``, each after extraction with its kit:
 
@@ -733,28 +736,25 @@ Timing in mode ``func``, each after extraction with its kit:
    * - Database
      - Setup at SS
      - Hold at FF
-   * - frozen, run 031, installed kit
+   * - frozen, runs 031 and 032, installed kit
      - +15.39 ps
      - +4.09 ps
-   * - frozen, run 031, late kit
+   * - frozen, runs 031 and 032, late kit
      - -2.18 ps
      - +3.82 ps
-   * - frozen, run 030, late kit
-     - +5.67 ps
-     - +3.65 ps
-   * - after the ECO of run 030, late kit
-     - +18.24 ps
-     - +4.26 ps
+   * - after the ECO of run 032, late kit
+     - +14.09 ps
+     - +3.94 ps
 
 In A0 they were +16.1 and +4.2 ps on the frozen database of run 022 with
 the installed kit, -0.17 and +3.79 ps on it with the late kit, and +6.17 and
 +4.16 ps after the ECO of run 023. Mode ``shift`` meets setup and
-hold at SS and FF before and after the ECO of run 030, with setup at SS
-+281.97 ps and hold at FF +5.17 ps with the late kit. With the late kit the
-clock insertion of the ECO's database rises by 2.2 to 6.3 ps at SS and by
-1.4 to 4.6 ps at FF against run 030's frozen design with the installed kit
-(``scripts/clock_report.tcl`` run on the final database of the ECO of
-run 030 with its late-kit SPEF):
+hold at SS and FF before and after the ECO of run 032, with setup at SS
++263.27 ps and hold at FF +4.97 ps with the late kit (the flow's timing).
+With the late kit the clock insertion of the ECO's database rises by 2.0 to
+8.0 ps at SS and by 1.3 to 5.7 ps at FF against the frozen design with the
+installed kit (``scripts/clock_report.tcl`` run on the final database of
+the ECO of run 032 with its late-kit SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -763,28 +763,28 @@ run 030 with its late-kit SPEF):
      - Insertion at SS (spread)
      - Insertion at FF (spread)
    * - ``core_clk``
-     - 379.5 ps (360.4 to 454.5)
-     - 234.7 ps (218.9 to 291.5)
+     - 392.8 ps (369.1 to 435.1)
+     - 242.4 ps (221.4 to 279.3)
    * - ``word_clk``
-     - 279.7 ps (242.5 to 314.9)
-     - 196.7 ps (157.5 to 231.0)
+     - 293.0 ps (271.5 to 311.8)
+     - 204.8 ps (183.5 to 223.4)
    * - ``hclk``
-     - 154.7 ps (138.5 to 171.7)
-     - 98.2 ps (86.2 to 113.1)
+     - 144.0 ps (138.8 to 158.5)
+     - 91.5 ps (87.9 to 103.3)
 
-On that database the SRAM clock pins lie between 3 ps before and 25 ps after
+On that database the SRAM clock pins lie between 1 ps before and 31 ps after
 the ``core_clk`` mean at SS.
 
 The ECO's full sign-off run (``signoff/hmc_eco.toml``, with the late kit's
 Liberty files and extraction rules) gave SIGNOFF PASS on the final database
-of run 030, with 29 checks passed and 5 not applicable. It found setup
-+18.24 ps at SS and hold +4.26 ps at FF, a clock slew of 36.1 ps against the
-specification's 60 ps, a ``core_clk`` port skew of 18.5 ps at SS against its
-45.0 ps, and a static IR drop of 1.97% on VDD and 2.11% on VSS at 122.24 mW,
+of run 032, with 29 checks passed and 5 not applicable. It found setup
++14.09 ps at SS and hold +3.94 ps at FF, a clock slew of 31.8 ps against the
+specification's 60 ps, a ``core_clk`` port skew of 28.9 ps at SS against its
+45.0 ps, and a static IR drop of 1.97% on VDD and 2.21% on VSS at 122.43 mW,
 of which about 90 mW are the macros' estimate.
 
 ``make eco-views`` writes the ECO's views into ``build/hmc/eco/views``,
-and they replace those of the frozen design. In run 030 their check passed,
+and they replace those of the frozen design. In run 032 their check passed,
 with every model figure 0.99 to 1.01 ps on the safe side of the block.
 The late kit changes no cell's timing tables, only which cells may
 be used, so the ECO's models are written with the same Liberty files and the

@@ -4,16 +4,19 @@ Run 032: release 2.1, make signoff from end to end at one commit
 ``make signoff SIGNOFF_RECORD=1`` ran once, from start to end, in a fresh
 clone of commit cc73069, beside the project's folder, with an empty build
 folder and an empty home folder, on the machine of runs 022 to 031 (15
-cores, 47 GB), with nothing else running on it. It started at 19:10. The
+cores, 47 GB), with nothing else running on it. It started at 19:10 and
+ended at 02:23 the next day, after 7 hours 13 minutes. The
 RTL is that of commit 13a148e, the last commit that changed ``rtl/``; the
 reason for that change is in run 031's record. The flow's scripts and
 settings are those of commit 17c942b and the crossing list that of
 c1fce9c, so the run builds in one go what run 031 built at three commits,
 and adds the late-kit ECO, which run 031 did not build.
 
-The frozen design and its late-kit ECO were built, and the ECO's change
-count passed. At the commit that first holds this record, the sign-off
-runs had not ended.
+Every step passed, and the release script ended with "signoff: every step
+passed": the frozen design and its late-kit ECO were built, every own step
+passed, and both sign-off runs give SIGNOFF PASS, the frozen design with 28
+checks passed and the ECO with 29. Release 2.1 is signed off at commit
+cc73069, and ``make signoff`` has run from end to end at one commit.
 
 Frozen design
 -------------
@@ -94,8 +97,63 @@ Sign-off
 --------
 
 The frozen design's sign-off run (``signoff run signoff/hmc.toml -j 8
---record``) started at 00:46 beside ``make bumps scan-sim xcheck
-xcheck-netlist views``, and the ECO's follows it beside its own
-simulations and views. They had not ended at the commit that first holds
-this record.
+--record``) lasted from 00:45 to 01:32, beside ``make bumps`` (the
+committed feed points are unchanged), ``make scan-sim`` (SCAN PASS on 16
+chains), ``make xcheck`` and ``make xcheck-netlist`` (XCHECK PASS on the
+RTL and on the final netlist from all-zero, all-one and random flop states)
+and ``make views`` (check passed, every model figure 0.99 to 1.01 ps on the
+safe side of the block at SS, TT and FF):
+
+.. code-block:: text
+
+   SIGNOFF PASS hmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of run 031's second frozen sign-off run: ``lock``
+passed against the locked limits, ``slack`` with ``setup_slack_ns``
+0.015387 at SS and ``hold_slack_ns`` 0.00409 at FF, ``ir`` with 1.97% on
+VDD and 2.20% on VSS at 122.1 mW, ``clocks`` with a ``core_clk`` skew of
+64.4 ps, a port skew of 27.5 ps and a clock slew of 30.3 ps, 71,070 timed
+endpoints with 32 exceptions, 99.86% of lines and 99.66% of branches
+covered, and 28 of 30 mutants (20 of 20 in control) caught, with the two
+survivors that the README lists.
+
+The ECO's sign-off run (``signoff run signoff/hmc_eco.toml -j 7 --record``
+with the late kit) lasted from 01:35 to 02:23, beside ``make eco-scan-sim``
+(SCAN PASS on 16 chains), ``make eco-xcheck-netlist`` (XCHECK PASS from
+all-zero, all-one and random flop states) and ``make eco-views`` (check
+passed, every model figure 0.99 to 1.01 ps on the safe side of the block):
+
+.. code-block:: text
+
+   SIGNOFF PASS hmc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It passed ``frozen`` (no change of logic, ports, pins or outline against
+the frozen design), ``slack`` with ``setup_slack_ns`` 0.014086 at SS and
+``hold_slack_ns`` 0.00394 at FF with the late kit, ``ir`` with 1.97% on VDD
+and 2.21% on VSS at 122.43 mW, ``clocks`` with a ``core_clk`` skew of 66.0
+ps, a port skew of 28.9 ps and a clock slew of 31.8 ps against 60 ps, and
+``eco_changed_pct`` 0.023936 (6 added, 9 resized, 87 nets routed again).
+Coverage and mutants equal the frozen design's. Both runs wrote their
+figures to ``runs/signoff.csv``, which is committed with this record; its
+``hmc`` rows equal run 031's, and its ``hmc_eco`` rows replace run 030's.
+
+After the run
+-------------
+
+Read on this run's databases after the release script had ended, for the
+integration notes, and not part of ``make signoff``:
+
+* ``scripts/clock_report.tcl`` on the ECO's final database with its
+  late-kit SPEF: ``core_clk`` mean insertion 392.8 ps at SS (skew 66.0 ps)
+  and 242.4 ps at FF, ``word_clk`` 293.0 and 204.8 ps, ``hclk`` 144.0 and
+  91.5 ps, 2.0 to 8.0 ps above the frozen design's with the installed kit.
+* A section-by-section comparison of the frozen and the ECO's DEF in
+  Python: outline, rows, pins, supply nets and macro placements equal; 88
+  signal nets differ, six of them new, no clock net.
+* The frozen and the ECO's GDS read with KLayout's Python module inside the
+  keep-out: only M5 to M9, V5 to V8, the M8 and M9 pin shapes and the die
+  area layer.
+
+CI (``bash .ci/run`` in a clean clone with an empty home folder) had not
+run on the commit that holds this record when it was written.
 

@@ -299,10 +299,10 @@ record of each run is in this folder under the run's number.
      - 82,165 cells with 1,633 spares
    * - 032
      - cc73069, clean clone
-     - revision B0, release 2.1: one ``make signoff SIGNOFF_RECORD=1`` from an empty build folder; frozen design equal to run 031's (same final DEF), late-kit ECO built
-     - +15.4 (SS, flow); ECO +14.1 (SS, late kit, flow)
+     - revision B0, release 2.1: one ``make signoff SIGNOFF_RECORD=1`` from an empty build folder, every step passed in 7 h 13 min; frozen design equal to run 031's (same final DEF); SIGNOFF PASS for the frozen design and its late-kit ECO
+     - +15.4 (SS, sign-off); ECO +14.1 (SS, late kit, sign-off)
      - 0.0
-     - +4.1 FF; ECO +3.9 FF (flow)
+     - +4.1 FF; ECO +3.9 FF (sign-off)
      - 0
      - 0 router markers
      - 82,165 cells with 1,633 spares; ECO 15 changed

@@ -32,17 +32,17 @@ hmc_a1,timed_endpoints,70994
 hmc_a1,wire_length_um,646789
 hmc_eco,bench_drain_bits_per_word_cycle,256
 hmc_eco,bench_intake_cores_per_cycle,1
-hmc_eco,cell_area_um2,12895.3
-hmc_eco,core_area_um2,40276.6
-hmc_eco,die_area_um2,42064.9
-hmc_eco,eco_changed_pct,0.00486381
-hmc_eco,excepted_endpoints,10626
+hmc_eco,cell_area_um2,12897.9
+hmc_eco,core_area_um2,40294.3
+hmc_eco,die_area_um2,42083.1
+hmc_eco,eco_changed_pct,0.023936
+hmc_eco,excepted_endpoints,10652
 hmc_eco,exceptions,32
-hmc_eco,hold_slack_ns,0.004264
+hmc_eco,hold_slack_ns,0.00394
 hmc_eco,max_delays_ns,6.6
 hmc_eco,period_ns,0.9009
-hmc_eco,power_mw,122.235
-hmc_eco,setup_slack_ns,0.018236
-hmc_eco,synth_cells,61680
-hmc_eco,timed_endpoints,71038
-hmc_eco,wire_length_um,662193
+hmc_eco,power_mw,122.426
+hmc_eco,setup_slack_ns,0.014086
+hmc_eco,synth_cells,62667
+hmc_eco,timed_endpoints,71070
+hmc_eco,wire_length_um,663871

@@ -17,12 +17,12 @@ lost the events that reached the port after a word reset.
 
 Run 032 ran `make signoff SIGNOFF_RECORD=1` once, from start to end, in a
 clean clone of commit cc73069, with an empty build folder and an empty home
-folder. It built the frozen design to GDS and its late-kit ECO, whose
-change count passed (15 of 80,552 logic instances, 0.02%), with setup at
-SS +14.09 ps and hold at FF +3.94 ps with the late kit in the flow's own
-timing. At this commit the two sign-off runs that end it have not ended,
-so release 2.1 stays signed off for the frozen design only, by run 031.
-Its record is `runs/032_release.rst`.
+folder, alone on the machine, and took 7 hours 13 minutes. It built the frozen design
+to GDS and its late-kit ECO, whose change count passed (15 of 80,552 logic
+instances, 0.02%), ran every own step, and both sign-off runs give SIGNOFF
+PASS: the frozen design with 28 checks passed, the late-kit ECO with
+29. Release 2.1 is therefore signed off, frozen design and late-kit
+ECO, at commit cc73069. Its record is `runs/032_release.rst`.
 
 Run 031 built the same frozen design in pieces: the stages through
 detailed routing at commit 13a148e, the rest at 17c942b, whose routed
@@ -99,30 +99,28 @@ the build.
 
 ## Targets
 
-The B0 column is run 031, release 2.1 (the stages through detailed routing
-built at 13a148e, the rest at 17c942b, the sign-off run at c1fce9c); the
-bench, coverage and mutant figures are the frozen design's sign-off run.
-Release 2.1's late-kit ECO was not built, so it has no column; release
-2.0's ECO (run 030) gave SIGNOFF PASS with setup +18.2 ps at SS and hold
-+4.3 ps at FF with the late kit. The 1.1 column is run 027 at commit c9bdb8e (release
-1.1, revision A0).
+The B0 columns are run 032, release 2.1, one `make signoff` at commit
+cc73069: the frozen design, and its late-kit ECO timed and signed off with
+the late kit. The bench, coverage and mutant figures are each design's
+sign-off run. The 1.1 column is run 027 at commit c9bdb8e (release 1.1,
+revision A0).
 
-| Target | Limit | B0 frozen (run 031) | Frozen 1.1 (run 027) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 28 checks |
-| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +15.4 ps (sign-off `slack`) | +15.8 ps |
-| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | +3.3 ps at FF |
-| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (160 min) and after each repair | 0 |
-| Outline | 41,650 to 42,500 um2 | 250.182 x 168.210 um, 42,083 um2 | 250.128 x 168.210 um, 42,074 um2 |
-| Cells | about 50,000; ceiling 100,000 | 62,644 synthesized, buffers and ties aside (sign-off `size`); 82,165 on the final database | 62,588 synthesized; 82,155 placed |
-| Spare cells | for a metal-only change | 71 groups, 1,633 cells, 188.4 um2, 1.70% of the logic area | 73 groups, 1,679 cells |
-| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | 1.0 |
-| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | 256 |
-| Reset behaviour | no transfer in reset; a reset of any width or spacing recovers, and output resumes with the next whole event | bench `reset_edges`, `reset_spacing` and `resets,flush` pass; the first two fail on A1's RTL, and `resets,flush`, `reset_spacing` seed 9 and `registers` seed 15 on release 2.0's; `make reset-edge` passes, and fails on A1's RTL | not tested |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches | 99.85% of lines, 99.64% of branches |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (100%) | 28 of 30, 19 of 20 |
-| Static IR drop | 3% per rail | 1.97% on VDD, 2.20% on VSS at 122.10 mW | 1.97% on VDD, 2.28% on VSS |
-| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | all met |
+| Target | Limit | B0 frozen (run 032) | B0 late-kit ECO (run 032) | Frozen 1.1 (run 027) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` not applicable in a recording run) | SIGNOFF PASS, 29 checks (`frozen`: no change of logic, ports, pins or outline) | SIGNOFF PASS, 28 checks |
+| Core clock setup at SS, func | 900.9 ps, WNS at least 0 | +15.4 ps (sign-off `slack`) | +14.1 ps with the late kit (sign-off `slack`) | +15.8 ps |
+| Hold at SS, TT and FF | WNS at least 0 | met in both modes; +4.1 ps at FF | met in both modes; +3.9 ps at FF | +3.3 ps at FF |
+| Routing overflow and markers | none | 0 at global routing; 0 markers after detailed routing (167 min) and after each repair | 0 markers after the ECO's routing (87 nets routed again) | 0 |
+| Outline | 41,650 to 42,500 um2 | 250.182 x 168.210 um, 42,083 um2 | as frozen | 250.128 x 168.210 um, 42,074 um2 |
+| Cells | about 50,000; ceiling 100,000 | 62,644 synthesized, buffers and ties aside (sign-off `size`); 82,165 on the final database | 15 of 80,552 logic instances changed, 0.02% against 5% (`make eco-count`); 82,171 placed | 62,588 synthesized; 82,155 placed |
+| Spare cells | for a metal-only change | 71 groups, 1,633 cells, 188.4 um2, 1.70% of the logic area | all 1,633 untouched | 73 groups, 1,679 cells |
+| Intake rate | at least 1.0 core per cycle | 1.0 (bench `test=workload`) | 1.0 | 1.0 |
+| Drain rate | at least 256 bits per word cycle | 256 (bench `test=workload`) | 256 | 256 |
+| Reset behaviour | no transfer in reset; a reset of any width or spacing recovers, and output resumes with the next whole event | bench `reset_edges`, `reset_spacing` and `resets,flush` pass; the first two fail on A1's RTL, and `resets,flush`, `reset_spacing` seed 9 and `registers` seed 15 on release 2.0's; `make reset-edge` passes, and fails on A1's RTL | same RTL and bench as the frozen design, in the ECO's sign-off run | not tested |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.66% of branches | 99.86% of lines, 99.66% of branches | 99.85% of lines, 99.64% of branches |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control (100%) | 28 of 30, 20 of 20 in control | 28 of 30, 19 of 20 |
+| Static IR drop | 3% per rail | 1.97% on VDD, 2.20% on VSS at 122.10 mW | 1.97% on VDD, 2.21% on VSS at 122.43 mW | 1.97% on VDD, 2.28% on VSS |
+| SLVT share, DRC, LVS, equivalence, timing models | see the specification's limits | all met (sign-off; SLVT 0.00% by `make vt`; `make views` check passed) | all met (sign-off; no SLVT cell added or resized; `make eco-views` check passed) | all met |
 
 ## Closed and open
 
@@ -172,18 +170,17 @@ Closed:
 - releases 1.0 and 1.1, each signed off in full at its own commit (runs 025
   and 027), release 2.0, revision B0, frozen design and late-kit ECO (run
   030), and release 2.1, revision B0 with the flush repair, frozen design
-  only (run 031)
+  and late-kit ECO (run 032)
+- `make signoff` as one run from an empty build folder at one commit:
+  run 032 at cc73069, 7 hours 13 minutes, every step passed
 - the flush after a reset: an event that reaches the port after a word
   reset has fallen comes out whole, with the `flush` test and the bench's
   check on every run, each seen to fail on release 2.0's RTL
 
 Open:
 
-- release 2.1's late-kit ECO's own simulations, views and sign-off run,
-  and `make signoff` as one run from an empty build folder: run 032 at
-  commit cc73069 has built the frozen design and the ECO, and its sign-off
-  runs had not ended at this commit
-- two mutants survive the bench (`mutants` at commit 13a148e, against up
+- two mutants survive the bench (`mutants` in both sign-off runs of run
+  032, on the bench of commit cc73069, equal to 13a148e's, against up
   to four and six that the limits allow; at ce466e2 a third, listed last,
   survived, which the `flush` test now catches). No better test was
   written: reasoning from the RTL, not a proof, finds neither visible at
@@ -208,7 +205,8 @@ Open:
   them. Not measured again on B0
 - detailed routing's run time against about half of run 007's 163 minutes:
   75.8 minutes in run 027, 138 in run 030 beside a sign-off function run
-  and a CI run, and 160 in run 031 with nothing else on the machine
+  and a CI run, and 160 in run 031 and 167 in run 032 (with the antenna
+  check) with nothing else on the machine
 - the first ECO sign-off run's `rtl` failure in run 018, which did not
   repeat; its cause is not found
 
@@ -253,7 +251,7 @@ and views (`scripts/signoff_release.sh`). With `SIGNOFF_RECORD=1` every
 sign-off run writes its figures to `runs/signoff.csv` instead of comparing
 them with it. The ECO's route check and each sign-off run take 15 to 36 GB,
 so neither runs beside another on the machine's 47 GB. It fails at the end
-if any step failed or a verdict is not SIGNOFF PASS. From an empty build folder, run 027 took 3 hours 47 minutes for release 1.1 on this machine.
+if any step failed or a verdict is not SIGNOFF PASS. From an empty build folder, run 032 took 7 hours 13 minutes for release 2.1 on this machine, 167 minutes of it in detailed routing.
 
 `make units` gives the cell count of each unit alone, and `make scan-sim`,
 `make xcheck` and `make xcheck-netlist` run the project's own simulations.
