@@ -154,6 +154,6 @@ integration notes, and not part of ``make signoff``:
   keep-out: only M5 to M9, V5 to V8, the M8 and M9 pin shapes and the die
   area layer.
 
-CI (``bash .ci/run`` in a clean clone with an empty home folder) had not
-run on the commit that holds this record when it was written.
+CI (``bash .ci/run`` in a clean clone with an empty home folder) passed at
+commit 8371094, which holds this run's figures, in 14.8 minutes alone.
 

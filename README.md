@@ -157,7 +157,8 @@ Closed:
   machine, passed in 20.6 minutes (97 at commit ce466e2), and in a clean
   clone of commit 05b83f3, alone on the machine, in 13.9 minutes, and in a
   clean clone of commit cd16957, beside run 031's routed repair, in 15.7
-  minutes, and in a clean clone of commit 46c0dd0, alone, in 13.3 minutes. The bench's tests
+  minutes, and in a clean clone of commit 46c0dd0, alone, in 13.3 minutes,
+  and in a clean clone of commit 8371094, alone, in 14.8 minutes. The bench's tests
   run in processes of their own, which the simulator builds as separate
   functions, so its C++ build takes about 3 minutes instead of 46, with the
   runs' output and the coverage and mutant figures unchanged. The flow
